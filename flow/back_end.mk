@@ -23,7 +23,7 @@ eco: $(FLOW_DIR)/8_eco_2.odb
 final: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/reports/9_final.rpt
 views: $(VIEWS_DIR)/rxfec.lef $(VIEWS_DIR)/rxfec_slow.lib $(VIEWS_DIR)/rxfec_fast.lib
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt $(FLOW_COMMON) flow/cts.tcl flow/clock_trim.tcl flow/fanout_tree.tcl \
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt $(FLOW_COMMON) flow/cts.tcl flow/clock_trim.tcl flow/fanout_tree.tcl flow/clock_leaves.tcl \
 		flow/hold_leftovers.tcl
 	$(call back_end_run,$(BACK_END_OPENROAD) flow/cts.tcl,6_cts)
 
@@ -38,7 +38,7 @@ $(FLOW_DIR)/8_route_slow.spef: $(FLOW_DIR)/8_route.odb scripts/eco_parasitics.tc
 	$(call back_end_run,ECO_STAGE=8_route $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_route_checks)
 
 # Repair slew, capacitance, setup and hold on the routed block, and route the changes
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route_slow.spef flow/eco.tcl
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl
 	$(call back_end_run,$(BACK_END_OPENROAD) flow/eco.tcl,8_eco)
 
 # Repair once more from the first pass's extracted result
@@ -47,7 +47,7 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route_slow.spef flo
 $(FLOW_DIR)/8_eco_slow.spef: $(FLOW_DIR)/8_eco.odb scripts/eco_parasitics.tcl
 	$(call back_end_run,ECO_STAGE=8_eco $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_eco_checks)
 
-$(FLOW_DIR)/8_eco_2.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_slow.spef flow/eco.tcl
+$(FLOW_DIR)/8_eco_2.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl
 	$(call back_end_run,ECO_INPUT=8_eco ECO_OUTPUT=8_eco_2 $(BACK_END_OPENROAD) flow/eco.tcl,8_eco_2)
 
 # Final database, DEF, netlist, abstract, SDC and SPEF

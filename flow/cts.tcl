@@ -125,6 +125,10 @@ foreach iterm $sram_clocks {
 source flow/fanout_tree.tcl
 puts "clock fanout: [split_clock_buffers 8] buffers split"
 
+# Bring the leaf buffers to their sinks
+source flow/clock_leaves.tcl
+regroup_clock_leaves 150 8
+
 # Legalize the tree
 detailed_placement
 check_placement

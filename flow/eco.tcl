@@ -168,6 +168,11 @@ progress [format "read: slow setup wns %.3f ns, slow hold wns %.3f ns, fast hold
 repair_design -slew_margin 10 -cap_margin 10
 progress "design repaired"
 
+# Repair the limits that the extracted wires break
+source flow/fanout_tree.tcl
+source flow/limits.tcl
+progress [repair_extracted_limits $clock_nets limit_$output]
+
 # Repair setup at the slow corner
 # Setup goes ahead of hold, because hold repair keeps the setup slack that it finds and setup repair
 # does not look at hold.
