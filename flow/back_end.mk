@@ -131,7 +131,7 @@ runs/rxfec_routed.png: $(FLOW_DIR)/9_final.odb scripts/routed_image.tcl scripts/
 CLOCK_TRIAL_DIR := $(FLOW_DIR)/clock_trial
 .PHONY: clock-trial
 clock-trial: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt flow/cts_htree.tcl flow/clock_trunks.tcl
-	mkdir -p $(CLOCK_TRIAL_DIR)
+	mkdir -p $(CLOCK_TRIAL_DIR)/logs $(CLOCK_TRIAL_DIR)/reports
 	cp $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt $(CLOCK_TRIAL_DIR)/
 	$(call back_end_run,FLOW_DIR=$(CLOCK_TRIAL_DIR) $(BACK_END_OPENROAD) flow/cts_htree.tcl,clock_trial_cts)
 	$(call back_end_run,FLOW_DIR=$(CLOCK_TRIAL_DIR) $(BACK_END_OPENROAD) flow/route_global.tcl,clock_trial_groute)

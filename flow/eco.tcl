@@ -175,8 +175,9 @@ progress [repair_extracted_limits $clock_nets limit_$output]
 
 # Repair setup at the slow corner
 # Setup goes ahead of hold, because hold repair keeps the setup slack that it finds and setup repair
-# does not look at hold.
-repair_timing -setup -repair_tns 100
+# does not look at hold. The margin of 0.05 ns covers the later edits of the pass and the fresh
+# extraction: repaired to 0.002 ns with no margin, signoff-5 read -0.005 ns at sign-off.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 progress [format "setup repaired: slow setup wns %.3f ns, tns %.2f ns" \
     [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]]
 
@@ -240,9 +241,12 @@ detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
 progress "detailed route done"
 
 # Repair the antennas that the new wires break
+# Up to three rounds, each a repair and an incremental route, while check_antennas finds a violation.
+# One round left one net over the ratio in signoff-5.
 set violations [check_antennas -report_file $flow_dir/reports/${output}_antenna.rpt]
+if {![string is integer -strict $violations]} { error "check_antennas gave no count" }
 progress "$violations antenna violations after the route"
-if {$violations} {
+for {set round 1} {$violations && $round <= 3} {incr round} {
     set before [record_layout]
     global_route -start_incremental
     remove_fillers
@@ -251,7 +255,9 @@ if {$violations} {
     clear_changed_wires $before
     global_route -end_incremental -verbose
     detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
-    progress "[check_antennas -report_file $flow_dir/reports/${output}_antenna.rpt] antenna violations after the second route"
+    set violations [check_antennas -report_file $flow_dir/reports/${output}_antenna.rpt]
+    if {![string is integer -strict $violations]} { error "check_antennas gave no count" }
+    progress "$violations antenna violations after antenna round $round"
 }
 
 # Count the router's violations
