@@ -1,33 +1,40 @@
 # Electrical limits on extracted wires
 # Needs the procedures of flow/fanout_tree.tcl.
 
-# Pins over the slew or capacitance limit at the slow corner, as the timer reads them
-proc limit_violators {} {
+# Pins within margin of the slew or capacitance limit at the slow corner, as the timer reads them
+# The margin is a fraction of each pin's limit, and every pin of both checks is read.
+proc limit_violators {margin} {
+    set count 10000000
     sta::redirect_string_begin
-    report_check_types -max_capacitance -max_slew -violators -corner slow
+    report_check_types -max_capacitance -max_slew -max_count $count -digits 4 -corner slow
     set text [sta::redirect_string_end]
     set pins {}
+    set rows 0
     foreach line [split $text "\n"] {
         if {[regexp {^\s*$} $line] || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+$)} $line]} continue
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit slack]} {
             error "limits: unread line in the limit report: $line"
         }
-        lappend pins $pin
+        incr rows
+        if {$slack < $margin * $limit} { lappend pins $pin }
     }
+    if {!$rows} { error "limits: the limit report lists no pin" }
+    if {$rows >= 2 * $count} { error "limits: the limit report was cut at $count pins a check" }
     return $pins
 }
 
-# Give each net over a limit a stronger driver
+# Give each net near a limit a stronger driver
 # repair_design judges a net that it works on by its placement estimate, which on detoured routed nets
 # was a third of the extracted capacitance, so signoff-4 kept 18 pins over capacitance and 21 over slew.
-# Here the driver of every net with a pin over either limit, on the parasitics that the session holds,
-# gets stronger: a buffer becomes sg13g2_buf_8 (sg13g2_buf_16 if it is one already), and any other
-# driver gets an sg13g2_buf_8 beside it that takes all of its loads. Nets in the dictionary skip are
+# Here the driver of every net with a pin within 10% of either limit (repair_design's margin), on the
+# parasitics that the session holds, gets stronger: a buffer becomes sg13g2_buf_8 (sg13g2_buf_16 if it
+# is one already), and any other driver gets an sg13g2_buf_8 beside it that takes all of its loads.
+# Pins 0.05% under the limit in the flow's extraction were 3% and 12% over it in signoff-5's. Nets in the dictionary skip are
 # left alone, and new cells and nets take the prefix. Returns a summary line.
 proc repair_extracted_limits {skip prefix} {
     set block [ord::get_db_block]
     set drivers {}
-    foreach name [limit_violators] {
+    foreach name [limit_violators 0.1] {
         if {[string first / $name] < 0} {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} { error "limits: no port $name" }
@@ -72,5 +79,5 @@ proc repair_extracted_limits {skip prefix} {
         incr index
         incr buffered
     }
-    return "[dict size $drivers] nets over a limit: $resized drivers resized, $buffered buffered, $left left"
+    return "[dict size $drivers] nets within 10% of a limit: $resized drivers resized, $buffered buffered, $left left"
 }
