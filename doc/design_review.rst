@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - medium
      - The interface specification requires ``core_rst_n`` to be held low for at least 80 ns (two ``ring_clk`` cycles). The bench's core resets last 339 ns and 1,017 ns.
      - Not covered by a bench run. A simulation of the ring node and register file outside the bench showed the repeat up to 70 ns and none from 74 ns.
+   * - 22
+     - The clock-leaf step counts the tree builder's dummy loads (``clkload`` cells, whose outputs drive nothing) as tree loads, so a leaf net that carries one is treated as an upper net. Its far sink then gets an extra ``sg13g2_buf_8`` stage instead of a copy of the leaf buffer at the same depth: ``cm1`` ``A_CLK``, 330 um from its buffer, arrived 0.171 ns later than in signoff-4 (2.149 against 1.978 ns), 0.205 ns after the register mean, which takes that time from the ``cm1`` read path.
+     - medium
+     - Open. A load should count as part of the tree only when its output drives a net. The release run was built before this finding.
+     - The clock script's SRAM arrivals. Not yet fixed.
+   * - 23
+     - A far group of sinks on opposite sides of its driver is centred on the driver: a new buffer 5 um from its driver adds a stage without shortening any wire (``clknet_5_13__leaf_u_decoder.u_fifo.output_clk``), and a leaf buffer that moved 2 um keeps its far sink more than 150 um away.
+     - low
+     - Open. Cut far groups to a span equal to the radius, or skip a change that moves a buffer less than the radius.
+     - Tree-stage log. Not yet fixed.
+   * - 24
+     - The setup repair that follows the ECO's limit repair begins by removing buffers, judging the new net by its placement estimate. It may remove a buffer that the limit repair put beside an SRAM output (about 0.13 to 0.17 ns on the read path, against 0.11 ns saved at the pin), and the final design repair, working on estimates, would not see the violation again.
+     - medium
+     - Open. Mark the limit repair's cells and nets as not to be touched until the ECO ends, as the clock network is.
+     - Sign-off ``electrical`` check. Not yet fixed.
+   * - 25
+     - The 10% margin is below the gap measured between the flow's extraction and the sign-off command's on SRAM outputs: 63.5 fF in the flow read 71.45 fF at sign-off, 12.5% more. A pin at 57.0 fF in the flow would read about 64.1 fF against 64 fF. Upsizing a buffer also adds 5.6 to 7.9 fF to its driver's net, which is not read again.
+     - medium
+     - Open. Take a wider margin on SRAM pins and count the new input capacitance against the driver's net.
+     - Sign-off ``electrical`` check. Not yet fixed.
+   * - 26
+     - A pin near a limit on a net driven by an input port finds no cell driver, and the limit repair neither repairs it nor counts it as left.
+     - low
+     - Open. Report such nets and count them as left.
+     - Not yet fixed.

@@ -205,6 +205,24 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - DRC 0
      - 979,734 cells, 56.2%; 47,357 placed: 25,496 logic, 9,031 flops, 38 clock gates, 3,301 ties, 6,120 buffers, 1,140 hold delay, 1,945 clock buffers, 286 antenna diodes
+   * - clock-2
+     - 51b1503
+     - hand-built upper clock tree of clock-1 through global and detailed routing on signoff-4's placement (trial, not in the flow)
+     - -0.111 at global route
+     - -0.11
+     - -0.817 at global route
+     - 0
+     - 0 router violations
+     - skew 0.627 ns and insertion 2.920 ns extracted; 1,541 trunk shapes
+   * - signoff-5
+     - 51b1503
+     - make signoff from a clean checkout, with clock leaves at their sinks and limits repaired on extracted wires
+     - -0.005
+     - -0.005
+     - +0.002
+     - 0
+     - DRC 0
+     - 980,941 cells, 56.3%; 47,410 placed: 25,496 logic, 9,031 flops, 38 clock gates, 3,301 ties, 6,134 buffers, 1,113 hold delay, 1,988 clock buffers, 309 antenna diodes
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

@@ -89,3 +89,5 @@ With the pending list of commit ac24909 (signoff-4's misses) and the crossing en
    OPEN  clocks       14 of 16 items passed, 268 s
 
 So every failure of the run stands on the pending list, and the full run of the next commit is expected to read OPEN, not PASS. That has not been run.
+
+Two of the causes above were wrong, as a later reading of this run's final database with its typical and slow parasitics showed (see signoff-5). Of the 38 clock pins over 150 ps at the typical corner, 35 are ring-node registers on ``ring_clk`` leaves whose buffers stood 300 to 540 um away, two are output-unit registers on the column gate's tree, and one is the update gate's clock pin. The capacitance misses carry no antenna diode: ``place12977``, an ``sg13g2_buf_2``, drives 0.68 pF of routed wire to the ring node about 900 um away, which the design repair judged on its placement estimate.
