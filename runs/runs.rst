@@ -223,8 +223,28 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - DRC 0
      - 980,941 cells, 56.3%; 47,410 placed: 25,496 logic, 9,031 flops, 38 clock gates, 3,301 ties, 6,134 buffers, 1,113 hold delay, 1,988 clock buffers, 309 antenna diodes
+   * - signoff-6
+     - a1c63d8
+     - make signoff from a clean checkout, release 1.0: ECO with a setup margin, repeated antenna rounds and a 10% limit margin
+     - -0.025
+     - -0.025
+     - +0.001
+     - 0
+     - DRC 0
+     - 982,011 cells, 56.3%; 47,455 placed: 25,496 logic, 9,031 flops, 38 clock gates, 3,301 ties, 6,144 buffers, 1,153 hold delay, 1,988 clock buffers, 304 antenna diodes
+   * - eco-2
+     - a1c63d8
+     - a third ECO pass on signoff-6's routed database (trial, not in the flow)
+     - +0.017
+     - 0.00
+     - +0.001
+     - 0
+     - 0 router violations
+     - 3 cells changed
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
+
+The signoff rows take every figure from the sign-off command on the extracted block. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's from the flow's own extraction of its result.
 
 The overflow figures come from a global route of the placed database with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. DRC counts start with detailed routing.
 

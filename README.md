@@ -4,44 +4,57 @@ Almandine-RXFEC is the receive FEC path of a G.hn powerline modem: a max-log dem
 
 ![Routed rxfec](runs/rxfec_routed.png)
 
-The picture shows the routed database of run signoff-4, with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank.
+The picture shows the routed database of run signoff-6, the release run, with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, extracted | 118 MHz (8.474 ns) | +0.096 ns in function mode, +6.385 ns in shift mode; reset recovery +4.206 ns | [signoff-4](runs/signoff-4.rst) |
-| Hold, both corners, extracted | met | +0.016 ns at the fast corner, +0.115 ns at the slow corner, in both modes | [signoff-4](runs/signoff-4.rst) |
-| Decoded throughput, 4320 bits, rate 1/2, 8 iterations | 35 Mb/s (at most 14,565 cycles a block) | 46.0 Mb/s (`block_cycles` 11,079) | [signoff-4](runs/signoff-4.rst), bench run `workload` |
+| Core clock, setup at slow corner with OCV, extracted | 118 MHz (8.474 ns) | -0.025 ns on 1 of 18,876 endpoints in function mode (fails), +6.601 ns in shift mode; reset recovery +3.111 ns | [signoff-6](runs/signoff-6.rst) |
+| Hold, both corners, extracted | met | +0.001 ns at the fast corner, +0.069 ns at the slow corner, in both modes | [signoff-6](runs/signoff-6.rst) |
+| Decoded throughput, 4320 bits, rate 1/2, 8 iterations | 35 Mb/s (at most 14,565 cycles a block) | 46.0 Mb/s (`block_cycles` 11,079) | [signoff-6](runs/signoff-6.rst), bench run `workload` |
 | Check-node lanes | 12 to 20, planned 20 | 20 | [synth-1](runs/synth-1.rst) |
-| Size | about 31,000 placed cells | 47,357 placed cells and 10 SRAMs, above the estimate (see Size) | [signoff-4](runs/signoff-4.rst) |
-| Outline | the die frozen at RTL freeze | 2,556.48 x 1,704.78 um, 56.2% utilization routed (53.7% at detailed placement) | [signoff-4](runs/signoff-4.rst) |
-| Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database, run by hand after a fix to the `make signoff` step | [signoff-4](runs/signoff-4.rst) |
-| Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-4](runs/signoff-4.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-4](runs/signoff-4.rst) |
-| Clock slew | 150 ps | 749.15 ps at 37 register clock pins of the output unit (fails) | [signoff-4](runs/signoff-4.rst) |
-| Slew, capacitance and fanout | the kit's limits | 21 slew and 18 capacitance pins over at the slow corner (fails), fanout met | [signoff-4](runs/signoff-4.rst) |
-| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns | 2.496 ns and 0.826 ns (skew fails); 0.550 ns at global route with the hand-built tree of clock-1 | [signoff-4](runs/signoff-4.rst), [clock-1](runs/clock-1.rst) |
-| Static IR drop | 3% per rail | 0.25% on the worst rail, fed over the block's TopMetal1 pins | [signoff-4](runs/signoff-4.rst) |
-| Power on the workload | reported | 94.7 mW at the typical corner (clock 17.8 mW, SRAMs 37.6 mW) | [signoff-4](runs/signoff-4.rst) |
-| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,098 trunk shapes below Metal4 outside 2 um of a pin (fails), 0 padding, 0 reserved-track shapes | [signoff-4](runs/signoff-4.rst) |
-| DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean | [signoff-4](runs/signoff-4.rst) |
+| Size | about 31,000 placed cells | 47,455 placed cells and 10 SRAMs, above the estimate (see Size) | [signoff-6](runs/signoff-6.rst) |
+| Outline | the die frozen at RTL freeze | 2,556.48 x 1,704.78 um, 56.3% utilization routed | [signoff-6](runs/signoff-6.rst) |
+| Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database | [signoff-6](runs/signoff-6.rst) |
+| Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-6](runs/signoff-6.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-6](runs/signoff-6.rst) |
+| Clock slew | 150 ps | 79.1 ps on the worst register clock pin | [signoff-6](runs/signoff-6.rst) |
+| Slew, capacitance and fanout | the kit's limits | no pin over at any corner | [signoff-6](runs/signoff-6.rst) |
+| Antenna ratios | the kit's rules | no net over | [signoff-6](runs/signoff-6.rst) |
+| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns | 2.505 ns and 0.856 ns (skew fails); 0.627 ns with the hand-built tree of clock-2, not in the flow | [signoff-6](runs/signoff-6.rst), [clock-2](runs/clock-2.rst) |
+| Static IR drop | 3% per rail | 0.26% on the worst rail, fed over the block's TopMetal1 pins | [signoff-6](runs/signoff-6.rst) |
+| Power on the workload | reported | 94.9 mW at the typical corner (clock 18.0 mW, SRAMs 37.6 mW) | [signoff-6](runs/signoff-6.rst) |
+| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin (fails), 0 padding, 0 reserved-track shapes | [signoff-6](runs/signoff-6.rst) |
+| DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean | [signoff-6](runs/signoff-6.rst) |
 
-The figures come from one `make signoff` run in a clean clone of commit 372b42a (run signoff-4). The design is not signed off: `signoff/pending` lists every miss with its figure and cause.
+The figures come from one `make signoff` run in a clean clone of commit a1c63d8 (run signoff-6). The design is not signed off: `signoff/pending` lists every miss with its figure and cause.
 
 ## Status
 
-Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (21 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with two scripted ECO passes, the views and the hand-off folder. In signoff-4 the sign-off command passed setup, hold and recovery in both modes at every corner, equivalence, crossings (once the stale shift-mode entry was dropped), routing, antennas, the power grid, IR drop, power and LVS. The scan shift simulation through all 9 chains, the four-state simulation and the hand-off's read-back passed on that run's databases. The floorplan check failed in the run because `make signoff` gave it the final database, which it does not read; run by hand on the placed database of the same run, with the fix, it passed.
+Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (26 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with two scripted ECO passes, the views and the hand-off folder. In signoff-6 the sign-off command passed every check but setup: hold and recovery in both modes at every corner, the clock slew and port skew, slew, capacitance and fanout, antennas, equivalence, crossings, routing, the power grid, IR drop, power, DRC and LVS. The scan shift simulation through all 9 chains, the four-state simulation, the floorplan check and the hand-off's read-back passed on that run's databases.
 
-Open, each in `signoff/pending` with its figure and cause: clock slew at 37 register clock pins of the output unit's column-gate tree, slew and capacitance on nets that carry many antenna diodes, `core_clk` skew over all sinks, and clock trunk wire below Metal4. The hand-built upper tree of run clock-1 met skew at global route and is the next step for the last two; it is not yet in the flow.
+Open, each in `signoff/pending` with its figure and cause:
+
+- Setup in function mode at the slow corner misses by 0.025 ns on one endpoint, a lane's posterior update. The second ECO pass repaired it on estimated parasitics, which read 0.156 ns better than the extraction that followed. A third pass, tried outside the flow on the release database (run eco-2), read +0.017 ns once extracted.
+- `core_clk` skew over all sinks is 0.856 ns against 0.6 ns. The latest sinks sit on the output unit's column-gate branch. The hand-built upper tree of run clock-2 reached 0.627 ns once routed, limited by the same branch, and is not in the flow.
+- The rule report counts 1,017 clock trunk shapes below Metal4, because the detailed router has no per-net layer range.
+
+Review findings 22 to 26, on the clock-leaf step and the ECO's limit repair, are open for the next release.
 
 ## Release
 
-Release 1.0 has not been made. It is to be taken from one `make signoff` run of the release commit, tagged `v1.0`, and it will say whether it is signed off. The best routed database is that of signoff-4, which is not signed off.
+Release 1.0 is tagged `v1.0`. It was built and judged by one `make signoff` run in a clean clone of commit a1c63d8 (run signoff-6). The tagged commit adds to that commit only the run's records, `runs/signoff.csv`, the documents and the pending rows of the open items, and changes no file that the build or the checks read apart from the pending list and a comment in the build rules. **Release 1.0 is not signed off.** The sign-off command's verdict was `SIGNOFF FAIL rxfec (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record`, and these items are open:
+
+| Item | Best figure | Cause |
+|---|---|---|
+| Setup, function mode, slow corner | -0.025 ns on 1 of 18,876 endpoints (signoff-6) | the last ECO pass judges its repairs on placement estimates, 0.156 ns better than the extraction |
+| `core_clk` skew, all sinks, extracted | 0.856 ns (signoff-6); 0.627 ns with the hand-built tree (clock-2) | the output unit's column-gate branch arrives late; the tree builder's upper levels detour round the SRAM rows |
+| Clock trunk wire below Metal4 | 1,017 shapes (signoff-6) | the detailed router has no per-net layer range |
 
 ## Size
 
-The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-4 it holds 47,357 placed cells and 10 SRAMs: 25,496 logic cells, 9,031 scan flops, 38 clock gates, 3,301 tie cells, 6,120 buffers, 1,140 hold delay cells, 1,945 clock buffers, 286 antenna diodes. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation.
+The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-6 it holds 47,455 placed cells and 10 SRAMs: 25,496 logic cells, 9,031 scan flops, 38 clock gates, 3,301 tie cells, 6,144 buffers, 1,153 hold delay cells, 1,988 clock buffers, 304 antenna diodes. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation.
 
 ## RTL freeze
 
@@ -70,7 +83,7 @@ The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It r
 | `make rules clock-report` | the rule report and the clock script on the routed block |
 | `make scan-sim`, `make four-state` | the scan shift and four-state simulations |
 
-`build/` is a work folder and is never committed. A full `make signoff` took three hours on 15 cores in run signoff-4.
+`build/` is a work folder and is never committed. A full `make signoff` took 3.2 hours on 15 cores in run signoff-6.
 
 ## Layout of the repository
 
