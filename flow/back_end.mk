@@ -19,7 +19,7 @@ back_end_run = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/8_route.odb
-eco: $(FLOW_DIR)/8_eco_2.odb
+eco: $(FLOW_DIR)/8_eco_4.odb
 final: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.gds $(FLOW_DIR)/reports/9_final.rpt
 views: $(VIEWS_DIR)/rxfec.lef $(VIEWS_DIR)/rxfec_slow.lib $(VIEWS_DIR)/rxfec_fast.lib
 
@@ -50,8 +50,25 @@ $(FLOW_DIR)/8_eco_slow.spef: $(FLOW_DIR)/8_eco.odb scripts/eco_parasitics.tcl
 $(FLOW_DIR)/8_eco_2.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl
 	$(call back_end_run,ECO_INPUT=8_eco ECO_OUTPUT=8_eco_2 $(BACK_END_OPENROAD) flow/eco.tcl,8_eco_2)
 
+# Repair again while the extracted block misses
+# Each pass judges the nets that it changes by placement estimates, which read up to 0.16 ns better than
+# the extraction that follows (signoff-6), so a pass can leave a small miss of its own. Two more passes
+# each start from the extraction of the one before, and save their input unchanged when that extraction
+# has nothing to repair.
+$(FLOW_DIR)/8_eco_2_slow.spef: $(FLOW_DIR)/8_eco_2.odb scripts/eco_parasitics.tcl
+	$(call back_end_run,ECO_STAGE=8_eco_2 $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_eco_2_checks)
+
+$(FLOW_DIR)/8_eco_3.odb: $(FLOW_DIR)/8_eco_2.odb $(FLOW_DIR)/8_eco_2_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl
+	$(call back_end_run,ECO_INPUT=8_eco_2 ECO_OUTPUT=8_eco_3 ECO_ONLY_MISSES=1 $(BACK_END_OPENROAD) flow/eco.tcl,8_eco_3)
+
+$(FLOW_DIR)/8_eco_3_slow.spef: $(FLOW_DIR)/8_eco_3.odb scripts/eco_parasitics.tcl
+	$(call back_end_run,ECO_STAGE=8_eco_3 $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_eco_3_checks)
+
+$(FLOW_DIR)/8_eco_4.odb: $(FLOW_DIR)/8_eco_3.odb $(FLOW_DIR)/8_eco_3_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl
+	$(call back_end_run,ECO_INPUT=8_eco_3 ECO_OUTPUT=8_eco_4 ECO_ONLY_MISSES=1 $(BACK_END_OPENROAD) flow/eco.tcl,8_eco_4)
+
 # Final database, DEF, netlist, abstract, SDC and SPEF
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_2.odb flow/finish.tcl
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_eco_4.odb flow/finish.tcl
 	$(call back_end_run,FINISH_STEP=final $(BACK_END_OPENROAD) flow/finish.tcl,9_final)
 
 $(FLOW_DIR)/9_final.def $(VIEWS_DIR)/rxfec.lef $(VIEWS_DIR)/rxfec_slow.spef: $(FLOW_DIR)/9_final.odb
@@ -97,12 +114,19 @@ clock-report-groute: $(FLOW_DIR)/7_groute.odb scripts/clock_report.tcl
 	$(call back_end_run,CLOCK_DB=$< CLOCK_SPEF=$(FLOW_DIR)/reports/7_groute_slow.spef \
 		CLOCK_REPORT=$(FLOW_DIR)/reports/clock_groute.rpt $(BACK_END_OPENROAD) scripts/clock_report.tcl,clock_groute)
 
-# Both reports must fail on a broken block
+# The reports and the ECO's summary reader must fail on broken input
 # The clock report is run with a skew limit that the tree cannot meet. The rule report reads a copy
 # of the final database with a padded cell moved against its neighbour, a Metal2 wire added to a
 # trunk net, a Metal5 wire laid on a reserved track and a supply strap beside one. Each count must
-# rise above its count on the unbroken block, since a count can already fail there.
-check-back-end-faults: $(FLOW_DIR)/9_final.odb $(VIEWS_DIR)/rxfec_slow.spef
+# rise above its count on the unbroken block, since a count can already fail there. The ECO pass
+# reads an extraction summary with one line reworded, and must stop on it.
+ECO_FAULT_DIR := $(FLOW_DIR)/faults/eco
+check-back-end-faults: $(FLOW_DIR)/9_final.odb $(VIEWS_DIR)/rxfec_slow.spef $(FLOW_DIR)/8_eco_3_slow.spef
+	mkdir -p $(ECO_FAULT_DIR)/reports
+	sed '1s/ endpoints;/ endpoint;/' $(FLOW_DIR)/reports/8_eco_3_summary.txt > $(ECO_FAULT_DIR)/reports/8_eco_3_summary.txt
+	! FLOW_DIR=$(ECO_FAULT_DIR) ECO_INPUT=8_eco_3 ECO_OUTPUT=8_eco_4 ECO_ONLY_MISSES=1 $(BACK_END_OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(FLOW_DIR)/logs/eco_fault.log
+	grep -q "unread line in" $(FLOW_DIR)/logs/eco_fault.log
 	! CLOCK_DB=$< CLOCK_SPEF=$(VIEWS_DIR)/rxfec_slow.spef CLOCK_SKEW_LIMIT=0.05 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_fault.rpt \
 		$(BACK_END_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_fault.log
 	grep -q "^FAIL skew over the limit" $(FLOW_DIR)/reports/clock_fault.rpt

@@ -6,9 +6,44 @@ set_thread_count $threads
 set ::clock_tree_built 1
 
 # Pick the stages
-# A second pass can start from the first one's result (ECO_INPUT=8_eco ECO_OUTPUT=8_eco_2).
+# A later pass starts from the one before (ECO_INPUT=8_eco ECO_OUTPUT=8_eco_2).
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]
+
+# Leave a clean block as it is
+# With ECO_ONLY_MISSES=1 the pass reads the summary of its input's extraction first, and saves the input
+# unchanged when it shows no setup or hold miss at either corner, no pin over the slew or capacitance
+# limit and no antenna violation. Fanout is not judged: one pin stays over the flow's own count after
+# every pass, where the sign-off command counts none (eco-2).
+set only_misses [expr {[info exists ::env(ECO_ONLY_MISSES)] && $::env(ECO_ONLY_MISSES)}]
+if {$only_misses} {
+    set file $flow_dir/reports/${input}_summary.txt
+    if {![file exists $file]} { error "no extraction summary $file" }
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set misses {}
+    set corners {}
+    set antennas ""
+    set number {-?[0-9]+\.[0-9]+}
+    foreach line $lines {
+        if {[regexp "^$input (slow|fast): setup wns ($number) ns, tns $number ns, (\\d+) endpoints; hold wns ($number) ns,\
+                tns $number ns, (\\d+) endpoints; over the limit: (\\d+) slew, (\\d+) capacitance, \\d+ fanout\$" $line \
+                -> corner setup setup_ends hold hold_ends slew cap]} {
+            dict set corners $corner 1
+            if {$setup < 0 || $setup_ends} { lappend misses "$corner setup $setup ns" }
+            if {$hold < 0 || $hold_ends} { lappend misses "$corner hold $hold ns" }
+            if {$slew} { lappend misses "$corner $slew slew" }
+            if {$cap} { lappend misses "$corner $cap capacitance" }
+        } elseif {[regexp "^$input: (\\d+) antenna violations\$" $line -> antennas]} {
+            if {$antennas} { lappend misses "$antennas antenna violations" }
+        } elseif {![regexp "^$input: \\d+ cells without fillers\$" $line]} {
+            error "unread line in $file: $line"
+        }
+    }
+    if {[lsort [dict keys $corners]] ne {fast slow} || $antennas eq ""} { error "$file lacks a corner or the antenna count" }
+}
+
 load_stage $input
 
 set block [ord::get_db_block]
@@ -16,6 +51,16 @@ set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 proc progress {text} {
     puts [format "eco: %s (%d s)" $text [expr {[clock seconds] - $::start}]]
+}
+
+# Save a clean block unchanged
+if {$only_misses} {
+    if {![llength $misses]} {
+        progress "$input has nothing to repair on its extraction, saved unchanged as $output"
+        save_stage $output
+        exit
+    }
+    progress "$input misses on its extraction: [join $misses {, }]"
 }
 
 # Apply the routing and padding settings of the flow

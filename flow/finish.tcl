@@ -12,7 +12,7 @@ if {$step eq "final"} {
     source flow/lib.tcl
     set_thread_count $threads
     set ::clock_tree_built 1
-    load_stage 8_eco_2
+    load_stage 8_eco_4
     global_connect
     check_placement
 

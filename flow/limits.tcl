@@ -30,10 +30,12 @@ proc limit_violators {margin} {
 # parasitics that the session holds, gets stronger: a buffer becomes sg13g2_buf_8 (sg13g2_buf_16 if it
 # is one already), and any other driver gets an sg13g2_buf_8 beside it that takes all of its loads.
 # Pins 0.05% under the limit in the flow's extraction were 3% and 12% over it in signoff-5's. Nets in the dictionary skip are
-# left alone, and new cells and nets take the prefix. Returns a summary line.
+# left alone, and new cells and nets take the prefix. A net with no cell driver is counted as left.
+# Returns a summary line.
 proc repair_extracted_limits {skip prefix} {
     set block [ord::get_db_block]
     set drivers {}
+    set port_driven {}
     foreach name [limit_violators 0.1] {
         if {[string first / $name] < 0} {
             set bterm [$block findBTerm $name]
@@ -45,13 +47,22 @@ proc repair_extracted_limits {skip prefix} {
             set net [[sta::sta_to_db_pin $pin] getNet]
         }
         if {$net eq "NULL" || [dict exists $skip $net]} continue
+        set driven 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set drivers $net $iterm }
+            if {[$iterm isOutputSignal]} {
+                dict set drivers $net $iterm
+                set driven 1
+            }
         }
+        if {!$driven} { dict set port_driven $net 1 }
     }
     set resized 0
     set buffered 0
     set left 0
+    foreach net [dict keys $port_driven] {
+        puts "limits: [$net getName] has no cell driver and is left"
+        incr left
+    }
     set index 0
     dict for {net iterm} $drivers {
         set inst [$iterm getInst]
@@ -79,5 +90,6 @@ proc repair_extracted_limits {skip prefix} {
         incr index
         incr buffered
     }
-    return "[dict size $drivers] nets within 10% of a limit: $resized drivers resized, $buffered buffered, $left left"
+    return "[expr {[dict size $drivers] + [dict size $port_driven]}] nets within 10% of a limit: $resized drivers resized,\
+        $buffered buffered, $left left"
 }

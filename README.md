@@ -78,7 +78,7 @@ The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It r
 | `make signoff` | rebuilds every stage from the checkout to the GDS and views, then runs `signoff run signoff/rxfec.toml --record`, the clock script, the rule report, the scan shift simulation, the four-state simulation, the floorplan check and the hand-off, and prints one line for each; it fails unless all pass and the verdict is SIGNOFF PASS |
 | `make bench` | the bench under `signoff` |
 | `make synth floorplan place` | synthesis, floorplan, placement, saving `build/flow/N_stage.odb` |
-| `make cts route eco final views` | clock tree, routing, the two ECO passes, final database and GDS, views |
+| `make cts route eco final views` | clock tree, routing, the ECO passes, final database and GDS, views |
 | `make handoff` | the hand-off folder `build/flow/handoff` with its manifest and read-back (see the integration notes) |
 | `make rules clock-report` | the rule report and the clock script on the routed block |
 | `make scan-sim`, `make four-state` | the scan shift and four-state simulations |
