@@ -120,12 +120,12 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 22
      - The clock-leaf step counts the tree builder's dummy loads (``clkload`` cells, whose outputs drive nothing) as tree loads, so a leaf net that carries one is treated as an upper net. Its far sink then gets an extra ``sg13g2_buf_8`` stage instead of a copy of the leaf buffer at the same depth: ``cm1`` ``A_CLK``, 330 um from its buffer, arrived 0.171 ns later than in signoff-4 (2.149 against 1.978 ns), 0.205 ns after the register mean, which takes that time from the ``cm1`` read path.
      - medium
-     - Open. A load should count as part of the tree only when its output drives a net. The release run was built before this finding.
+     - Open. A load should count as part of the tree only when its output drives a net. Tried with finding 23's fix in run clock-3: the step then added 12 sink buffers instead of 42, but the skew at global route rose from 0.633 to 0.737 ns, so the fix is not in the flow.
      - The clock script's SRAM arrivals. Not yet fixed.
    * - 23
      - A far group of sinks on opposite sides of its driver is centred on the driver: a new buffer 5 um from its driver adds a stage without shortening any wire (``clknet_5_13__leaf_u_decoder.u_fifo.output_clk``), and a leaf buffer that moved 2 um keeps its far sink more than 150 um away.
      - low
-     - Open. Cut far groups to a span equal to the radius, or skip a change that moves a buffer less than the radius.
+     - Open. Cut far groups to a span equal to the radius, or skip a change that moves a buffer less than the radius. Tried with finding 22's fix in run clock-3, with the result given there.
      - Tree-stage log. Not yet fixed.
    * - 24
      - The setup repair that follows the ECO's limit repair begins by removing buffers, judging the new net by its placement estimate. It may remove a buffer that the limit repair put beside an SRAM output (about 0.13 to 0.17 ns on the read path, against 0.11 ns saved at the pin), and the final design repair, working on estimates, would not see the violation again.
@@ -140,5 +140,5 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 26
      - A pin near a limit on a net driven by an input port finds no cell driver, and the limit repair neither repairs it nor counts it as left.
      - low
-     - Open. Report such nets and count them as left.
-     - Not yet fixed.
+     - Fixed at commit 4593a7e: the limit repair reports each net that has no cell driver and counts it as left.
+     - The ECO log's limit line. No run has yet had such a net.

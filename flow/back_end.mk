@@ -152,12 +152,14 @@ runs/rxfec_routed.png: $(FLOW_DIR)/9_final.odb scripts/routed_image.tcl scripts/
 	python3 scripts/layout_image.py $(FLOW_DIR)/9_final.shapes $@
 
 # Hand-built upper clock tree of run clock-1, taken to global route in a folder of its own
+# CLOCK_TRIAL_TRIM (ns) adds the trim on global-route parasitics of run clock-3.
 CLOCK_TRIAL_DIR := $(FLOW_DIR)/clock_trial
+CLOCK_TRIAL_TRIM ?=
 .PHONY: clock-trial
 clock-trial: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt flow/cts_htree.tcl flow/clock_trunks.tcl
 	mkdir -p $(CLOCK_TRIAL_DIR)/logs $(CLOCK_TRIAL_DIR)/reports
 	cp $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt $(CLOCK_TRIAL_DIR)/
 	$(call back_end_run,FLOW_DIR=$(CLOCK_TRIAL_DIR) $(BACK_END_OPENROAD) flow/cts_htree.tcl,clock_trial_cts)
-	$(call back_end_run,FLOW_DIR=$(CLOCK_TRIAL_DIR) $(BACK_END_OPENROAD) flow/route_global.tcl,clock_trial_groute)
+	$(call back_end_run,FLOW_DIR=$(CLOCK_TRIAL_DIR) GROUTE_TRIM_WINDOW=$(CLOCK_TRIAL_TRIM) $(BACK_END_OPENROAD) flow/route_global.tcl,clock_trial_groute)
 	$(call back_end_run,CLOCK_DB=$(CLOCK_TRIAL_DIR)/7_groute.odb CLOCK_SPEF=$(CLOCK_TRIAL_DIR)/reports/7_groute_slow.spef \
 		CLOCK_REPORT=$(CLOCK_TRIAL_DIR)/reports/clock_groute.rpt $(BACK_END_OPENROAD) scripts/clock_report.tcl,clock_trial_report)

@@ -71,6 +71,25 @@ route_all
 # Repair antennas with a margin
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
+# Trim the tree on global-route parasitics, in trials only
+# With GROUTE_TRIM_WINDOW (ns), the tree stage's trim runs again on the first route's parasitics, up
+# to three rounds with an incremental route after each. Global-route arrivals rank the sinks far better
+# than the tree stage's estimate (run clock-3), but the flow does not use the step yet.
+if {[info exists ::env(GROUTE_TRIM_WINDOW)] && $::env(GROUTE_TRIM_WINDOW) ne ""} {
+    source flow/fanout_tree.tcl
+    source flow/clock_trim.tcl
+    estimate_parasitics -global_routing
+    for {set round 1} {$round <= 3} {incr round} {
+        global_route -start_incremental
+        set changed [trim_clock_tree groute$round 1 $::env(GROUTE_TRIM_WINDOW) -global_routing]
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        if {!$changed} break
+    }
+    trim_clock_tree groute_check 1 10 -global_routing
+}
+
 # Repair slew and timing with global-route parasitics
 # Long nets such as the scan enable's fanout tree only show their real load here. The repairs run
 # outside incremental routing, which stopped with GRT-0232 once the hold buffers were in, and the

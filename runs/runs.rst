@@ -241,10 +241,46 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - 0 router violations
      - 3 cells changed
+   * - clock-3a
+     - 4593a7e
+     - global route of signoff-6's tree with the trim on global-route parasitics (trial, not in the flow)
+     -
+     -
+     -
+     -
+     -
+     - skew 0.663 to 0.578 ns on the stage's first route; final route not measured
+   * - clock-3b
+     - 4593a7e
+     - global route of signoff-6's tree with a subtree trim (trial, code not kept)
+     -
+     -
+     -
+     -
+     -
+     - stopped with EST-0104 in its third round; skew 0.663 to 0.675 ns after one round
+   * - clock-3c
+     - 4593a7e
+     - tree and global route with review findings 22 and 23 fixed (trial, not in the flow)
+     - -0.188 at global route
+     - -1.53
+     - -0.085 at global route
+     -
+     -
+     - skew 0.737 ns and insertion 2.214 ns at global route
+   * - clock-3d
+     - 4593a7e
+     - hand-built upper tree and the trim on global-route parasitics, to global route (trial, not in the flow)
+     - -1.721 at global route
+     - -41.25
+     - -0.328 at global route
+     -
+     -
+     - skew 0.365 ns and insertion 2.674 ns at global route
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
-The signoff rows take every figure from the sign-off command on the extracted block. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's from the flow's own extraction of its result.
+The signoff rows take every figure from the sign-off command on the extracted block. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's from the flow's own extraction of its result. The clock-3 trials' figures are on global-route parasitics at the end of the stage, from the stage's own line and the clock script, except where the row says otherwise.
 
 The overflow figures come from a global route of the placed database with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. DRC counts start with detailed routing.
 
