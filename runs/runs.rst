@@ -277,6 +277,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      -
      - skew 0.365 ns and insertion 2.674 ns at global route
+   * - signoff-7
+     - 4593a7e
+     - make signoff from a clean checkout, with ECO passes repeated on the extraction while it misses: SIGNOFF PASS
+     - +0.017
+     - 0.00
+     - +0.001
+     - 0
+     - DRC 0
+     - 982,057 cells, 56.3%; 47,459 placed: 25,496 logic, 9,031 flops, 38 clock gates, 3,301 ties, 6,145 buffers, 1,155 hold delay, 1,988 clock buffers, 305 antenna diodes
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

@@ -39,7 +39,7 @@ wait
 
 # Only SIGNOFF PASS counts. OPEN means that every failure stands on the pending list.
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/command.log" | tail -n 1)
-if [ "$verdict" != "SIGNOFF PASS" ]; then
+if ! [[ "$verdict" =~ ^SIGNOFF\ PASS( |$) ]]; then
     echo "FAIL  command: ${verdict:-no verdict line} ($log_dir/command.log)" > "$log_dir/command.result"
 fi
 
