@@ -1,7 +1,7 @@
 clock-3: where the skew comes from, and three trials at global route
 =====================================================================
 
-This record reads the clock arrivals of signoff-6 at three stages, and tries four changes to the tree, each judged at global route. None of the changes is in the flow. All trials started from signoff-6's placed or tree database (commit a1c63d8, which the flow of commit 4593a7e rebuilds bit for bit through global routing), ran on 4 to 6 threads beside other runs, and took the latest rising ``core_clk`` arrival at the slow corner of every register and SRAM clock pin, as the clock script does.
+This record reads the clock arrivals of signoff-6 at three stages, and tries four changes to the tree, each judged at global route, and the last one also routed. None of the changes is in the flow. All trials started from signoff-6's placed or tree database (commit a1c63d8, which the flow of commit 4593a7e rebuilds bit for bit through global routing), ran on 4 to 6 threads beside other runs, and took the latest rising ``core_clk`` arrival at the slow corner of every register and SRAM clock pin, as the clock script does.
 
 Arrivals at three stages
 ------------------------
@@ -62,9 +62,17 @@ Four trials, named clock-3a to clock-3d, each ran the global-route stage of the 
 
 Delaying early groups worked as intended, and moving late ones up did not help: the latest arrivals come from long upper wires round the SRAM rows, which a move does not shorten. The fix of findings 22 and 23 removes the stages that the findings describe, but the tree that follows is not better balanced at global route, and the fix stays out of the flow until it is judged with a trim that reaches the late side.
 
-clock-3d is the first tree within reach of the limit once routed: clock-2's hand-built tree grew from 0.525 ns at global route to 0.627 ns extracted, and at that ratio 0.365 ns would be about 0.43 ns. Its insertion delay would be about 2.96 ns against 3.0 ns, too close to keep. It was not routed in detail.
+clock-3d was then routed in detail by the flow's route stage (``flow/route_detail.tcl``, 0 router and 0 antenna violations) and read by the clock script on its own extraction, with no ECO pass:
+
+.. code-block:: text
+
+   clock report: insertion delay 3.119 ns (limit 3.000), mean 2.567 ns, earliest 2.347 ns
+   clock report: skew 0.772 ns (limit 0.600)
+   clock report:   late  3.119 ns u_output_unit.rows[10][15]$_DFF_P_/CLK
+
+Every sink but the column gate's spread from 2.347 to 2.717 ns (0.370 ns), and the column gate's 360 from 2.572 to 3.119 ns. Routing stretched this tree's arrivals by 1.63 over its global route (residual 0.053 ns), against 1.42 for the flow's tree, and the column gate's branch most of all. So the hand-built tree with the trim meets the skew limit with margin over the other 8,603 sinks, and the column gate's branch alone takes the skew to 0.772 ns and the insertion delay over 3.0 ns. The rule report on this routed database counts 1,547 trunk shapes below Metal4, 0 padding, 0 reserved-track and 0 keep-out shapes. The route stage took about 4,470 s on 4 threads beside other runs.
 
 What limits the skew
 --------------------
 
-The tree builder clusters sinks by place without regard to the SRAM rows, so level-3 and level-6 nets join sinks on both sides of a row and their wires run round it. A tree that meets 0.6 ns once routed needs its upper levels split by the rows: no net below the trunk may have sinks on both sides of an SRAM row. The hand-built tree does that above the taps, and with the trim at global route only the column gate's branch stays out of line. Of its 360 registers, 277 lie east of ``cm2`` (x above 2,005 um), 67 in the 37 um channel between ``cm0`` and ``cm2``, and 16 further west, 8 of them in the lane channel near x = 900 um. A copy of the column gate beside the far registers, or a tree of its own for the branch, is the next step; either is a clock plan change.
+The tree builder clusters sinks by place without regard to the SRAM rows, so level-3 and level-6 nets join sinks on both sides of a row and their wires run round it. A tree that meets 0.6 ns once routed needs its upper levels split by the rows: no net below the trunk may have sinks on both sides of an SRAM row. The hand-built tree does that above the taps, and with the trim at global route it held the other 8,603 sinks to 0.370 ns once routed and extracted (clock-3d). Only the column gate's branch stays out of line. Of its 360 registers, 277 lie east of ``cm2`` (x above 2,005 um), 67 in the 37 um channel between ``cm0`` and ``cm2``, and 16 further west, 8 of them in the lane channel near x = 900 um. A copy of the column gate beside the far registers, the output unit's registers kept together by a placement region, or a tree of its own for the branch, is the next step; each is a clock or floorplan plan change.

@@ -270,13 +270,13 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - skew 0.737 ns and insertion 2.214 ns at global route
    * - clock-3d
      - 4593a7e
-     - hand-built upper tree and the trim on global-route parasitics, to global route (trial, not in the flow)
+     - hand-built upper tree and the trim on global-route parasitics, through detailed routing (trial, not in the flow)
      - -1.721 at global route
      - -41.25
      - -0.328 at global route
      -
-     -
-     - skew 0.365 ns and insertion 2.674 ns at global route
+     - 0 router violations
+     - skew 0.365 ns and insertion 2.674 ns at global route; routed and extracted without ECO, 0.772 ns and 3.119 ns, or 0.370 ns without the column gate's 360 sinks
    * - signoff-7
      - 4593a7e
      - make signoff from a clean checkout, with ECO passes repeated on the extraction while it misses: SIGNOFF PASS

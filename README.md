@@ -38,7 +38,7 @@ The margins are small: function-mode setup keeps +0.017 ns and fast hold +0.001 
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `core_clk` skew over all sinks is 0.856 ns against 0.6 ns. Extracted arrivals are 1.42 times the global-route ones less 0.50 ns (run clock-3), and the latest sinks hang on upper tree nets that join sinks on both sides of an SRAM row. The hand-built upper tree of run clock-2 reached 0.627 ns once routed; with a trim on global-route parasitics it reached 0.365 ns at global route (clock-3d, not routed), its latest sinks again on the output unit's column gate. Neither is in the flow.
+- `core_clk` skew over all sinks is 0.856 ns against 0.6 ns. Extracted arrivals are 1.42 times the global-route ones less 0.50 ns (run clock-3), and the latest sinks hang on upper tree nets that join sinks on both sides of an SRAM row. The hand-built upper tree of run clock-2 reached 0.627 ns once routed; with a trim on global-route parasitics it held every sink but the output unit's column gate's 360 to 0.370 ns once routed, while that branch took the skew to 0.772 ns and the insertion delay to 3.119 ns (clock-3d). Neither is in the flow.
 - The rule report counts 1,017 clock trunk shapes below Metal4, because the detailed router has no per-net layer range.
 
 Review findings 22 to 25, on the clock-leaf step and the ECO's limit repair, are open; the fix of 22 and 23 was tried in clock-3 and left out. Finding 26 is fixed.
