@@ -74,7 +74,8 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 # Trim the tree on global-route parasitics, in trials only
 # With GROUTE_TRIM_WINDOW (ns), the tree stage's trim runs again on the first route's parasitics, up
 # to three rounds with an incremental route after each. Global-route arrivals rank the sinks far better
-# than the tree stage's estimate (run clock-3), but the flow does not use the step yet.
+# than the tree stage's estimate (run clock-3), but the flow does not use the step: in one trial the
+# design repair that follows stopped with EST-0104.
 if {[info exists ::env(GROUTE_TRIM_WINDOW)] && $::env(GROUTE_TRIM_WINDOW) ne ""} {
     source flow/fanout_tree.tcl
     source flow/clock_trim.tcl

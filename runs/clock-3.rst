@@ -1,7 +1,7 @@
-clock-3: where the skew comes from, and three trials at global route
-=====================================================================
+clock-3: where the skew comes from, and five trials of the tree
+===============================================================
 
-This record reads the clock arrivals of signoff-6 at three stages, and tries four changes to the tree, each judged at global route, and the last one also routed. None of the changes is in the flow. All trials started from signoff-6's placed or tree database (commit a1c63d8, which the flow of commit 4593a7e rebuilds bit for bit through global routing), ran on 4 to 6 threads beside other runs, and took the latest rising ``core_clk`` arrival at the slow corner of every register and SRAM clock pin, as the clock script does.
+This record reads the clock arrivals of signoff-6 at three stages, and tries five changes to the tree and placement, judged at global route, with one of them also routed. None of the changes is in the flow. All trials started from signoff-6's placed or tree database (commit a1c63d8, which the flow of commit 4593a7e rebuilds bit for bit through global routing), ran on 4 to 6 threads beside other runs, and took the latest rising ``core_clk`` arrival at the slow corner of every register and SRAM clock pin, as the clock script does.
 
 Arrivals at three stages
 ------------------------
@@ -39,7 +39,7 @@ The late sinks are not one branch. Of the 594 sinks later than 1.90 ns at global
 Trials
 ------
 
-Four trials, named clock-3a to clock-3d, each ran the global-route stage of the flow (``flow/route_global.tcl``) and read the clock at its end or inside it. clock-3a and clock-3d are repeatable with committed files: ``GROUTE_TRIM_WINDOW`` turns on the trim at global route, and ``make clock-trial CLOCK_TRIAL_TRIM=0.15 BACK_END_THREADS=4`` runs clock-3d. The code of clock-3b and clock-3c was not kept; the table says what it did.
+The first four trials, named clock-3a to clock-3d, each ran the global-route stage of the flow (``flow/route_global.tcl``) and read the clock at its end or inside it. clock-3a and clock-3d are repeatable with committed files: ``GROUTE_TRIM_WINDOW`` turns on the trim at global route, and ``make clock-trial CLOCK_TRIAL_TRIM=0.15 BACK_END_THREADS=4`` runs clock-3d. The code of clock-3b and clock-3c was not kept; the table says what it did.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,8 @@ Four trials, named clock-3a to clock-3d, each ran the global-route stage of the 
      - the hand-built upper tree of clock-1 and clock-2 (``flow/cts_htree.tcl``), then the trim of clock-3a with 0.15 ns each side
      - Without the trim the tree gave clock-2's figures again: skew 0.525 ns and insertion 2.630 ns. Every sink but the column gate's spread from 2.254 to 2.541 ns (0.287 ns); the column gate's 360 spread from 2.105 to 2.630 ns. With the trim, 5 early groups were delayed and 7 late ones moved up, and the skew was 0.365 ns with 2.674 ns of insertion, the column gate's registers still the latest (2.664 to 2.674 ns). Setup on global-route parasitics read -1.721 ns (-1.571 ns without the trim), on a path from the scheduler's state to the combining buffer's address through an ``sg13g2_nor2_1`` of 3.28 ns that the stage's repair left; that was not traced further. 695 trunk nets had 9,003 guide boxes below Metal4, 38 of them away from the pins.
 
+A fifth trial, clock-3e, kept cells out of the 37 um channel between ``cm0`` and ``cm2`` with a hard placement blockage added before global placement, then built the hand-built tree and ran the trim of clock-3d. The tree stage placed the column gate at (2156.4, 1143.5) um beside 156 of its registers, and on its placement estimate the gate's 360 registers spread from 2.013 to 2.155 to 2.392 ns (low, median, high), against 2.317 to 2.449 to 2.887 ns without the blockage. On the global route's first parasitics the trim took the sinks from 2.374 to 2.763 ns to 2.453 to 2.769 ns (0.316 ns, against 0.381 ns for clock-3d measured the same way). The stage then stopped in its design repair with EST-0104 (inconsistent parasitics), so neither the final global route nor the routed block was measured. The trim at global route is not safe to put in the flow as it stands.
+
 Delaying early groups worked as intended, and moving late ones up did not help: the latest arrivals come from long upper wires round the SRAM rows, which a move does not shorten. The fix of findings 22 and 23 removes the stages that the findings describe, but the tree that follows is not better balanced at global route, and the fix stays out of the flow until it is judged with a trim that reaches the late side.
 
 clock-3d was then routed in detail by the flow's route stage (``flow/route_detail.tcl``, 0 router and 0 antenna violations) and read by the clock script on its own extraction, with no ECO pass:
@@ -75,4 +77,4 @@ Every sink but the column gate's spread from 2.347 to 2.717 ns (0.370 ns), and t
 What limits the skew
 --------------------
 
-The tree builder clusters sinks by place without regard to the SRAM rows, so level-3 and level-6 nets join sinks on both sides of a row and their wires run round it. A tree that meets 0.6 ns once routed needs its upper levels split by the rows: no net below the trunk may have sinks on both sides of an SRAM row. The hand-built tree does that above the taps, and with the trim at global route it held the other 8,603 sinks to 0.370 ns once routed and extracted (clock-3d). Only the column gate's branch stays out of line. Of its 360 registers, 277 lie east of ``cm2`` (x above 2,005 um), 67 in the 37 um channel between ``cm0`` and ``cm2``, and 16 further west, 8 of them in the lane channel near x = 900 um. A copy of the column gate beside the far registers, the output unit's registers kept together by a placement region, or a tree of its own for the branch, is the next step; each is a clock or floorplan plan change.
+The tree builder clusters sinks by place without regard to the SRAM rows, so level-3 and level-6 nets join sinks on both sides of a row and their wires run round it. A tree that meets 0.6 ns once routed needs its upper levels split by the rows: no net below the trunk may have sinks on both sides of an SRAM row. The hand-built tree does that above the taps, and with the trim at global route it held the other 8,603 sinks to 0.370 ns once routed and extracted (clock-3d). Only the column gate's branch stays out of line. Of its 360 registers, 277 lie east of ``cm2`` (x above 2,005 um), 67 in the 37 um channel between ``cm0`` and ``cm2``, and 16 further west, 8 of them in the lane channel near x = 900 um. Keeping cells out of the channel narrowed the branch on the tree stage's estimate (clock-3e). A copy of the column gate beside the far registers, the output unit's registers kept together by a placement region, or a tree of its own for the branch, is the next step; each is a clock or floorplan plan change.

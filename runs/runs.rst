@@ -277,6 +277,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      - 0 router violations
      - skew 0.365 ns and insertion 2.674 ns at global route; routed and extracted without ECO, 0.772 ns and 3.119 ns, or 0.370 ns without the column gate's 360 sinks
+   * - clock-3e
+     - 4593a7e
+     - placement blockage over the cm0-cm2 channel, hand-built tree and the trim at global route (trial, not in the flow)
+     - -0.787 before the stage's repairs
+     -
+     -
+     -
+     -
+     - stopped with EST-0104 in the global-route stage's design repair; sinks 2.453 to 2.769 ns on the first route after the trim
    * - signoff-7
      - 4593a7e
      - make signoff from a clean checkout, with ECO passes repeated on the extraction while it misses: SIGNOFF PASS
