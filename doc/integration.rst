@@ -100,7 +100,7 @@ Hand-off views
    * - ``9_final.gds``
      - the block's layout, with its ten SRAMs as references to the kit's cells
    * - ``rxfec.lef``
-     - the abstract for the chip's placement and routing: pins on their edges and layers, Metal1 to Metal3 obstructed over the whole die with openings at the pins, the keep-out obstructed below Metal4, and the reserved Metal5 tracks left free
+     - the abstract for the chip's placement and routing: pins on their edges and layers, Metal1 to Metal3 obstructed over the whole die with openings at the pins, the keep-out obstructed below Metal4, the reserved Metal5 tracks left free, and each signal pin's antenna areas (see below)
    * - ``rxfec_slow.lib``, ``rxfec_fast.lib``
      - timing models, each written in a session with only its corner loaded, from the function-mode constraints without driving cells on the ports
    * - ``rxfec_slow_arrival.txt``, ``rxfec_fast_arrival.txt``
@@ -117,6 +117,8 @@ Hand-off views
      - the padding list that the flow used, generated from the kit's Liberty
    * - ``rxfec_blockages.def``, ``rxfec_blockages.tcl``
      - the reserved Metal5 tracks and the keep-out as DEF blockages, and as OpenROAD routing and placement blockages, in die coordinates
+
+The chip's antenna check sees the block only through the abstract, so each signal pin carries the areas that its net has inside the block: ``ANTENNAGATEAREA``, the gate area of the cells and SRAM pins that it reaches, from the kit's views; ``ANTENNADIFFAREA``, the diffusion of the cell that drives an output and of any antenna diode on the net; and ``ANTENNAPARTIALMETALAREA`` for each layer, the block's own wire and via pad area on the net, overlaps counted twice. With these areas your router's antenna check counts the block's gates on each net that enters it, and its repair can protect a long chip-level wire into an input pin with a diode at the chip level, as it would for a standard cell.
 
 The timing models carry no on-chip variation and only the latest clock-to-output delay of each output, so output hold read from them is optimistic. Time the chip with propagated clocks, because with ideal clocks at the top the models' arcs lose the block's insertion delay. The models follow function mode, so they have no scan arcs.
 

@@ -10,11 +10,16 @@ set ::clock_tree_built 1
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]
 
+# Hold floor
+# Sign-off's fast-corner hold stood at +0.001 ns in signoff-7, and chip-level timing of a block with its
+# neighbours can read a few picoseconds worse. Endpoints under 0.02 ns on the extraction count as misses.
+set hold_floor 0.02
+
 # Leave a clean block as it is
 # With ECO_ONLY_MISSES=1 the pass reads the summary of its input's extraction first, and saves the input
-# unchanged when it shows no setup or hold miss at either corner, no pin over the slew or capacitance
-# limit and no antenna violation. Fanout is not judged: one pin stays over the flow's own count after
-# every pass, where the sign-off command counts none (eco-2).
+# unchanged when it shows no setup miss and no hold under the floor at either corner, no pin over the
+# slew or capacitance limit and no antenna violation. Fanout is not judged: one pin stays over the
+# flow's own count after every pass, where the sign-off command counts none (eco-2).
 set only_misses [expr {[info exists ::env(ECO_ONLY_MISSES)] && $::env(ECO_ONLY_MISSES)}]
 if {$only_misses} {
     set file $flow_dir/reports/${input}_summary.txt
@@ -32,7 +37,7 @@ if {$only_misses} {
                 -> corner setup setup_ends hold hold_ends slew cap]} {
             dict set corners $corner 1
             if {$setup < 0 || $setup_ends} { lappend misses "$corner setup $setup ns" }
-            if {$hold < 0 || $hold_ends} { lappend misses "$corner hold $hold ns" }
+            if {$hold < $hold_floor || $hold_ends} { lappend misses "$corner hold $hold ns" }
             if {$slew} { lappend misses "$corner $slew slew" }
             if {$cap} { lappend misses "$corner $cap capacitance" }
         } elseif {[regexp "^$input: (\\d+) antenna violations\$" $line -> antennas]} {
@@ -209,6 +214,54 @@ progress [format "read: slow setup wns %.3f ns, slow hold wns %.3f ns, fast hold
     [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene slow min]] \
     [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
 
+# Put a delay cell in front of hold endpoints
+# The long delay cell goes where 1 ns of setup slack is left and the short one where 0.5 ns is. Where
+# only 0.2 ns is left, as on carrier inputs whose outside budget takes most of the cycle, a small buffer
+# adds the last tens of picoseconds. Pins are collected before any slack is queried, because a query
+# frees the path ends.
+proc hold_endpoints {low high} {
+    set pins {}
+    foreach scene {fast slow} {
+        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $high] {
+            if {$low eq "" || [$end slack] >= $low} { lappend pins [$end pin] }
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc pad_hold_endpoints {pins tag} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set padded 0
+    foreach pin $pins {
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup < 0.2} {
+            puts [format "eco: %s kept, setup slack %.3f ns" [get_full_name $pin] $setup]
+            continue
+        }
+        if {$setup eq "" || $setup >= 1.0} {
+            set cell sg13g2_dlygate4sd3_1
+        } elseif {$setup >= 0.5} {
+            set cell sg13g2_dlygate4sd1_1
+        } else {
+            set cell sg13g2_buf_1
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location $location -buffer_name hold_${tag}_$padded -net_name holdnet_${tag}_$padded
+        incr padded
+    }
+    return $padded
+}
+
+# Pad the endpoints that meet hold by less than the floor on the extraction
+# The resizer misjudges some of them: in signoff-7 an SRAM data input read 0.001 ns of fast hold on the
+# extraction before and after each pass, while the resizer reported every endpoint repaired to 0.05 ns
+# and left that path as it was. Their delay cells go in first, on the extracted slack. Endpoints that
+# miss hold are left to the resizer.
+set thin [hold_endpoints 0.0 $hold_floor]
+progress "[pad_hold_endpoints $thin ${output}_floor] delay cells on [llength $thin] endpoints under the hold floor"
+
 # Repair slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
 progress "design repaired"
@@ -234,36 +287,9 @@ progress [format "hold repaired: slow hold wns %.3f ns, fast hold wns %.3f ns" \
 
 # Pad the hold leftovers
 # repair_timing can stop with RSZ-0064 while a few endpoints still miss hold. Each gets a delay cell of
-# its own in front of the pin, the long one where 1 ns of setup slack is left and the short one where
-# 0.5 ns is. Where only 0.2 ns is left, as on carrier inputs whose outside budget takes most of the
-# cycle, a small buffer adds the last tens of picoseconds.
-set padded 0
-foreach scene {fast slow} {
-    set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max 0.0]
-    progress "[llength $ends] endpoints below zero hold at the $scene corner"
-    foreach end $ends {
-        set pin [$end pin]
-        set setup [get_property $pin slack_max]
-        if {$setup ne "" && $setup < 0.2} {
-            puts [format "eco: %s kept, setup slack %.3f ns" [get_full_name $pin] $setup]
-            continue
-        }
-        if {$setup eq "" || $setup >= 1.0} {
-            set cell sg13g2_dlygate4sd3_1
-        } elseif {$setup >= 0.5} {
-            set cell sg13g2_dlygate4sd1_1
-        } else {
-            set cell sg13g2_buf_1
-        }
-        set box [[sta::sta_to_db_pin $pin] getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-            -location $location -buffer_name hold_eco_$padded -net_name holdnet_eco_$padded
-        incr padded
-    }
-}
-progress "$padded delay cells on hold leftovers"
+# its own in front of the pin.
+set leftovers [hold_endpoints "" 0.0]
+progress "[pad_hold_endpoints $leftovers ${output}_left] delay cells on [llength $leftovers] hold leftovers"
 
 # Repair the shift mode
 repair_shift_mode 0.05

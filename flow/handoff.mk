@@ -94,13 +94,13 @@ $(HANDOFF_DIR)/rxfec_rules.rpt: $(HANDOFF_DIR)/9_final.odb $(HANDOFF_DIR)/paddin
 		> $(HANDOFF_WORK)/made_by/$(@F)
 
 # The read-back must fail on a broken copy
-# The copy has a pin of the abstract moved, a reserved Metal5 track obstructed in the abstract, one
-# track left out of the blockage script and a port of the slow model renamed. Each must fail its
-# own check.
+# The copy has a pin of the abstract moved and its gate area halved, a reserved Metal5 track
+# obstructed in the abstract, one track left out of the blockage script and a port of the slow model
+# renamed. Each must fail its own check.
 check-handoff-faults: $(HANDOFF_FILES)
 	python3 scripts/handoff_faults.py $(HANDOFF_DIR) $(HANDOFF_WORK)/faults/handoff
 	! $(call handoff_readback,$(HANDOFF_WORK)/faults/handoff,$(HANDOFF_WORK)/faults/readback)
-	for check in pins tracks blockage_tcl model_slow; do \
+	for check in pins tracks blockage_tcl model_slow antenna; do \
 		grep -q "^FAIL $$check " $(HANDOFF_WORK)/faults/handoff/rxfec_readback.rpt \
 			|| { echo "read-back missed the $$check fault"; exit 1; }; done
 	@echo "check-handoff-faults: every planted fault was caught"

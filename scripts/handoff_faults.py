@@ -37,6 +37,12 @@ def main():
         lambda m: f"{m[1]}{float(m[3]) + 10:.3f}{m[4]}{float(m[5]) + 10:.3f}{m[6]}",
         "rxfec.lef: pin car_valid moved 10 um north")
 
+    # Halve the gate area of one pin of the abstract
+    lef = replace_once(
+        lef, r"(PIN car_valid\n.*?ANTENNAGATEAREA )(\S+)",
+        lambda m: f"{m[1]}{float(m[2]) / 2:.4f}",
+        "rxfec.lef: gate area of pin car_valid halved")
+
     # Obstruct one reserved Metal5 track in the abstract
     lef = replace_once(lef, r"^  OBS\n", "  OBS\n    LAYER Metal5 ;\n      RECT 100.000 209.900 200.000 210.100 ;\n",
                        "rxfec.lef: Metal5 obstruction on the reserved track at y = 210 um")

@@ -72,6 +72,92 @@ def check_gds(folder):
     return lines
 
 
+def kit_pin_areas(masters):
+    """Gate and diffusion areas of each cell and SRAM pin, from the kit's views."""
+    files = [Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+    for master in sorted(m for m in masters if m.startswith("RM_IHPSG13_")):
+        file = Path(os.environ["PDK_ROOT"]) / f"ihp-sg13g2/libs.ref/sg13g2_sram/lef/{master}.lef"
+        files.append(file if file.exists() else Path(os.environ["FLOW_HOME"]) / f"platforms/ihp-sg13g2/lef/{master}.lef")
+    areas = {}
+    for file in files:
+        macro = pin = None
+        for line in file.read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif pin and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                key = (macro, pin, words[0][7:11])
+                areas[key] = areas.get(key, 0.0) + float(words[1])
+    return areas
+
+
+def check_antennas(folder):
+    """Recompute each pin's gate and diffusion areas from the DEF and match them with the abstract."""
+    problems = []
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", (folder / "rxfec.lef").read_text(), re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+) ;", body)[1]
+        use = re.search(r"USE (\w+) ;", body)[1]
+        gate = sum(float(v) for v in re.findall(r"ANTENNAGATEAREA (\S+)", body))
+        diff = sum(float(v) for v in re.findall(r"ANTENNADIFFAREA (\S+)", body))
+        metal = len(re.findall(r"ANTENNAPARTIALMETALAREA ", body))
+        pins[name] = (direction, use, gate, diff, metal)
+    definition = (folder / "9_final.def").read_text()
+    components = definition[definition.index("\nCOMPONENTS "):definition.index("\nEND COMPONENTS")]
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components, re.M))
+    nets = definition[definition.index("\nNETS "):definition.index("\nEND NETS")]
+    areas = kit_pin_areas(set(masters.values()))
+    found = {}
+    for entry in nets.split("\n    - ")[1:]:
+        head = entry.split(" + ", 1)[0]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        if not ports:
+            continue
+        gate = diff = 0.0
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            master = masters.get(inst)
+            if master is None:
+                problems.append(f"net of {ports[0]}: instance {inst} is not in the DEF's components")
+                continue
+            gate += areas.get((master, pin, "GATE"), 0.0)
+            diff += areas.get((master, pin, "DIFF"), 0.0)
+        for port in ports:
+            found[port] = (gate, diff)
+    checked = 0
+    for name, (direction, use, gate, diff, metal) in sorted(pins.items()):
+        if use != "SIGNAL":
+            continue
+        checked += 1
+        if name not in found:
+            problems.append(f"{name} has no net in the DEF")
+            continue
+        want_gate, want_diff = found[name]
+        if abs(gate - want_gate) > 0.001 or abs(diff - want_diff) > 0.001:
+            problems.append(f"{name}: abstract gate {gate:.4f} diffusion {diff:.4f} um2, DEF gives {want_gate:.4f} and {want_diff:.4f}")
+        if direction == "INPUT" and want_gate <= 0:
+            problems.append(f"{name}: input that reaches no gate in the DEF")
+        if direction == "OUTPUT" and diff <= 0:
+            problems.append(f"{name}: output without a diffusion area in the abstract")
+        if not metal:
+            problems.append(f"{name}: no partial metal area in the abstract")
+    verdict = "FAIL" if problems or not checked else "PASS"
+    lines = [f"{verdict} antenna {len(problems)} signal pins whose antenna areas differ between the abstract and the "
+             f"DEF's nets ({checked} signal pins)"]
+    lines += [f"  {problem}" for problem in problems[:10]]
+    for line in lines:
+        print(f"read-back: {line}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", type=Path, required=True)
@@ -100,6 +186,12 @@ def main():
             ["sta", "-no_init", "-no_splash", "-exit", "-threads", args.threads, "scripts/handoff_timing.tcl"],
             {"HANDOFF_DIR": str(folder), "HANDOFF_CORNER": corner, "HANDOFF_REPORT": str(section)},
             section, work / f"timing_{corner}.log")))
+
+    # Match the abstract's antenna areas with the DEF's nets
+    try:
+        sections.append(("Antenna areas of the abstract's pins", check_antennas(folder)))
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        sections.append(("Antenna areas of the abstract's pins", [f"FAIL antenna could not be read: {error}"]))
 
     # Match the GDS's SRAM references with the DEF
     try:

@@ -155,6 +155,65 @@ if {$step eq "abstract"} {
         lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] $boxes]
     }
 
+    # Antenna areas of each pin
+    # The chip's antenna check sees the block only through its abstract. Each pin carries the gate and
+    # diffusion areas that its net reaches inside the block, summed from the kit's cell and SRAM views,
+    # and the block's own metal area on the net for each layer, counted over its wire and via pad
+    # shapes, overlaps included.
+    set kit_lefs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
+    foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+        if {![string match RM_IHPSG13_* $master]} continue
+        set file $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$master.lef
+        if {![file exists $file]} { set file $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$master.lef }
+        lappend kit_lefs $file
+    }
+    set pin_areas {}
+    foreach file $kit_lefs {
+        set channel [open $file]
+        set macro ""
+        set pin ""
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+                set pin ""
+            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+                set pin ""
+            } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+                dict set pin_areas $macro/$pin $kind [expr {([dict exists $pin_areas $macro/$pin $kind] ? \
+                    [dict get $pin_areas $macro/$pin $kind] : 0.0) + $value}]
+            }
+        }
+        close $channel
+    }
+    if {![dict size $pin_areas]} { error "no antenna areas read from $kit_lefs" }
+    set metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+    set antennas {}
+    set gated 0
+    set diffused 0
+    foreach pin $pins {
+        set bterm [$block findBTerm [lindex $pin 0]]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [lindex $pin 2] ne "SIGNAL"} continue
+        set gate 0.0
+        set diff 0.0
+        foreach iterm [$net getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $pin_areas $key]} continue
+            if {[dict exists $pin_areas $key GATE]} { set gate [expr {$gate + [dict get $pin_areas $key GATE]}] }
+            if {[dict exists $pin_areas $key DIFF]} { set diff [expr {$diff + [dict get $pin_areas $key DIFF]}] }
+        }
+        set metal {}
+        foreach shape [net_shapes $net $metal_layers] {
+            lassign $shape layer x0 y0 x1 y1
+            dict set metal $layer [expr {([dict exists $metal $layer] ? [dict get $metal $layer] : 0.0) + \
+                double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+        }
+        dict set antennas [lindex $pin 0] [list $gate $diff $metal]
+        if {$gate > 0} { incr gated }
+        if {$diff > 0} { incr diffused }
+    }
+    puts "abstract: antenna areas on [dict size $antennas] signal pins, $gated with gate area and $diffused with diffusion area"
+
     # Leave the reserved Metal5 tracks free
     # A feedthrough of minimum width on a reserved track must keep the minimum spacing to the block,
     # and the rule report holds every block shape at least that far off. The obstruction around the
@@ -239,6 +298,20 @@ if {$step eq "abstract"} {
         puts $channel "  PIN $name"
         puts $channel "    DIRECTION $direction ;"
         puts $channel "    USE $use ;"
+        if {[dict exists $antennas $name]} {
+            lassign [dict get $antennas $name] gate diff metal
+            set pin_layer [lindex $boxes 0 0]
+            foreach layer $metal_layers {
+                if {[dict exists $metal $layer]} {
+                    puts $channel "    ANTENNAPARTIALMETALAREA [format %.4f [dict get $metal $layer]] LAYER $layer ;"
+                }
+            }
+            if {$diff > 0} { puts $channel "    ANTENNADIFFAREA [format %.4f $diff] LAYER $pin_layer ;" }
+            if {$gate > 0} {
+                puts $channel "    ANTENNAMODEL OXIDE1 ;"
+                puts $channel "      ANTENNAGATEAREA [format %.4f $gate] LAYER $pin_layer ;"
+            }
+        }
         puts $channel "    PORT"
         foreach box $boxes {
             lassign $box layer rect
