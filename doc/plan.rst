@@ -195,7 +195,7 @@ Size
 
 That is about 25,000 logic cells. Hold delay cells on the roughly 800 driven SRAM inputs (about 1,600 cells), repair buffers and the clock tree bring the estimate near 31,000 placed cells. The sign-off limit allows 62,000, because synthesis settings alone move the count by half.
 
-The block as built is above that first estimate. Synthesis gives 34,017 cells without the buffers that ABC leaves, 9,031 of them flops, because the 20 lanes' FIFOs and arithmetic are larger than estimated (run synth-1). The kit has no flop without a reset pin, so every flop without a reset holds a tied pin, and every SRAM pin that is tied keeps a tie cell of its own. The fanout limit of 8 holds on the clock and reset trees too. The final database of run signoff-7 holds 47,459 placed cells and the 10 SRAMs:
+The block as built is above that first estimate. Synthesis gives 34,017 cells without the buffers that ABC leaves, 9,031 of them flops, because the 20 lanes' FIFOs and arithmetic are larger than estimated (run synth-1). The kit has no flop without a reset pin, so every flop without a reset holds a tied pin, and every SRAM pin that is tied keeps a tie cell of its own. The fanout limit of 8 holds on the clock and reset trees too. The final database of run signoff-8 holds 47,492 placed cells and the 10 SRAMs:
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +211,13 @@ The block as built is above that first estimate. Synthesis gives 34,017 cells wi
    * - tie cells (2,034 on SRAM pins, 1,267 shared by cells)
      - 3,301
    * - buffers, reset trees included
-     - 6,145
+     - 6,144
    * - hold delay cells
-     - 1,155
+     - 1,172
    * - clock buffers
      - 1,988
    * - antenna diodes
-     - 305
+     - 312
    * - SRAMs
      - 10
 
@@ -269,7 +269,7 @@ Clock
 
 The clock enters on the west edge, level with the lane channel. Its trunk, from the root to the last buffer level, runs on Metal4 and Metal5 apart from pin access, to the lane channel's centre and from there to each region. The insertion delay is at most 3.0 ns at the slow corner and the skew at most 0.6 ns over every sink of ``core_clk``, SRAM clock pins included. SRAM input hold (up to 1.4 ns at the slow corner and 0.65 ns at the fast one) is met with delay cells on the driven SRAM inputs, not by clocking the macros early. The sign-off command's clock figures count registers only, so a script of the project measures insertion delay and skew over all sinks.
 
-As built, a ``sg13g2_buf_16`` at each clock pin drives the tree, which the tree builder makes from ``sg13g2_buf_16`` trunk buffers at most 400 um apart and leaf clusters of at most eight sinks within 60 um. Clock gates are clustered at most four within 100 um. The kit's fanout limit of 8 holds on clock nets too, so a tree buffer that the builder leaves with more loads (32 under the check-state gates) gets a new level of equal buffers below it, each taking eight loads by place. The SRAM clock pins are taken off the clock before the tree is built, because the builder puts macros on a tree of their own that arrived 0.5 to 0.8 ns early, and are then hung on the nearest register leaf with room. The builder sets each leaf buffer where its H-tree branches, which in the sparse trees stood up to 540 um from the leaf's registers (``ring_clk`` has 79 sinks over 1.6 mm), and it hung two output-unit registers on an upper net of the column gate's tree 1 mm away. Their clock pins saw up to 0.75 ns of slew at the typical corner against 0.15 ns in run signoff-4. So a leaf buffer with a sink more than 150 um away is moved to the centre of its sinks, a group of sinks apart from the rest gets a copy of the buffer on the same parent, and a far sink on an upper net gets an ``sg13g2_buf_8`` of its own (106 nets, 3 copies and 42 buffers in signoff-5 to signoff-7, whose trees are the same). The global router guides the trunk nets on Metal4 and Metal5. On one earlier placement a trunk from the channel beside ``cm0`` to a leaf below that SRAM found no capacity at its corner, so the stage falls back to Metal3 for the trunks when Metal4 and Metal5 leave overflow, and says so (signoff-4 needed no fallback). The detailed router has no per-net layer range, so the trunk rule is not met by construction yet, and the rule report counts what is left. Measured on the extracted block of run signoff-7, the insertion delay is 2.505 ns and the skew 0.856 ns, which misses the 0.6 ns limit. The extracted arrivals are 1.42 times the global-route ones less 0.50 ns, so the routed spread is that at global route stretched by 1.42 (run clock-3). The latest sinks hang on level-3 and level-6 nets that join sinks on both sides of an SRAM row, whose wires run round it; the earliest sit behind clock gates. A hand-built upper tree (run clock-1) with a Metal5 spine along the lane channel, risers up the west edge and the east strip, and taps at the register groups and gates reached 0.550 ns at global route, and 0.627 ns routed and extracted (run clock-2). In the hand-built tree the latest sinks are the output unit's registers behind the column gate, whose 360 registers spread over 0.57 ns on placement estimates alone. With the trim run again on global-route parasitics, the hand-built tree held every other sink to 0.370 ns once routed and extracted, while the column gate's branch took the skew to 0.772 ns and the insertion delay to 3.119 ns (run clock-3). Those registers lie on both sides of the check memories, so that branch needs a gate copy near its far registers or a tree of its own before the limit can be met with margin.
+As built, a ``sg13g2_buf_16`` at each clock pin drives the tree, which the tree builder makes from ``sg13g2_buf_16`` trunk buffers at most 400 um apart and leaf clusters of at most eight sinks within 60 um. Clock gates are clustered at most four within 100 um. The kit's fanout limit of 8 holds on clock nets too, so a tree buffer that the builder leaves with more loads (32 under the check-state gates) gets a new level of equal buffers below it, each taking eight loads by place. The SRAM clock pins are taken off the clock before the tree is built, because the builder puts macros on a tree of their own that arrived 0.5 to 0.8 ns early, and are then hung on the nearest register leaf with room. The builder sets each leaf buffer where its H-tree branches, which in the sparse trees stood up to 540 um from the leaf's registers (``ring_clk`` has 79 sinks over 1.6 mm), and it hung two output-unit registers on an upper net of the column gate's tree 1 mm away. Their clock pins saw up to 0.75 ns of slew at the typical corner against 0.15 ns in run signoff-4. So a leaf buffer with a sink more than 150 um away is moved to the centre of its sinks, a group of sinks apart from the rest gets a copy of the buffer on the same parent, and a far sink on an upper net gets an ``sg13g2_buf_8`` of its own (106 nets, 3 copies and 42 buffers in signoff-5 to signoff-8, whose trees are the same). The global router guides the trunk nets on Metal4 and Metal5. On one earlier placement a trunk from the channel beside ``cm0`` to a leaf below that SRAM found no capacity at its corner, so the stage falls back to Metal3 for the trunks when Metal4 and Metal5 leave overflow, and says so (signoff-4 needed no fallback). The detailed router has no per-net layer range, so the trunk rule is not met by construction yet, and the rule report counts what is left. Measured on the extracted block of run signoff-7, the insertion delay is 2.505 ns and the skew 0.856 ns, which misses the 0.6 ns limit. The extracted arrivals are 1.42 times the global-route ones less 0.50 ns, so the routed spread is that at global route stretched by 1.42 (run clock-3). The latest sinks hang on level-3 and level-6 nets that join sinks on both sides of an SRAM row, whose wires run round it; the earliest sit behind clock gates. A hand-built upper tree (run clock-1) with a Metal5 spine along the lane channel, risers up the west edge and the east strip, and taps at the register groups and gates reached 0.550 ns at global route, and 0.627 ns routed and extracted (run clock-2). In the hand-built tree the latest sinks are the output unit's registers behind the column gate, whose 360 registers spread over 0.57 ns on placement estimates alone. With the trim run again on global-route parasitics, the hand-built tree held every other sink to 0.370 ns once routed and extracted, while the column gate's branch took the skew to 0.772 ns and the insertion delay to 3.119 ns (run clock-3). Those registers lie on both sides of the check memories, so that branch needs a gate copy near its far registers or a tree of its own before the limit can be met with margin.
 
 Manufacturability rules
 -----------------------

@@ -146,7 +146,7 @@ check-back-end-faults: $(FLOW_DIR)/9_final.odb $(VIEWS_DIR)/rxfec_slow.spef $(FL
 # Picture of the routed block
 routed-image: runs/rxfec_routed.png
 
-# The committed picture is drawn by this rule from the final database of signoff-7.
+# The committed picture is drawn by this rule from the final database of signoff-8.
 runs/rxfec_routed.png: $(FLOW_DIR)/9_final.odb scripts/routed_image.tcl scripts/layout_image.py
 	$(call back_end_run,IMAGE_DB=$< IMAGE_SHAPES=$(FLOW_DIR)/9_final.shapes $(BACK_END_OPENROAD) scripts/routed_image.tcl,routed_image)
 	python3 scripts/layout_image.py $(FLOW_DIR)/9_final.shapes $@

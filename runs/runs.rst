@@ -295,10 +295,28 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - DRC 0
      - 982,057 cells, 56.3%; 47,459 placed: 25,496 logic, 9,031 flops, 38 clock gates, 3,301 ties, 6,145 buffers, 1,155 hold delay, 1,988 clock buffers, 305 antenna diodes
+   * - eco-3
+     - d8490dd
+     - the four ECO passes with a hold floor of 0.02 ns on signoff-7's routed database (trial; the flow of signoff-8)
+     - +0.002
+     - 0.00
+     - +0.038
+     - 0
+     - 0 router violations
+     - 47,490 cells without fillers
+   * - signoff-8
+     - d8490dd
+     - make signoff from a clean checkout, release 1.1: ECO passes with a hold floor of 0.02 ns, antenna areas in the abstract: SIGNOFF PASS
+     - +0.016
+     - 0.00
+     - +0.039
+     - 0
+     - DRC 0
+     - 982,349 cells, 56.3%; 47,492 placed: 25,496 logic, 9,031 flops, 38 clock gates, 3,301 ties, 6,144 buffers, 1,172 hold delay, 1,988 clock buffers, 312 antenna diodes
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
-The signoff rows take every figure from the sign-off command on the extracted block. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's from the flow's own extraction of its result. The clock-3 trials' figures are on global-route parasitics at the end of the stage, from the stage's own line and the clock script, except where the row says otherwise.
+The signoff rows take every figure from the sign-off command on the extracted block. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's and eco-3's from the flow's own extraction of their results. The clock-3 trials' figures are on global-route parasitics at the end of the stage, from the stage's own line and the clock script, except where the row says otherwise.
 
 The overflow figures come from a global route of the placed database with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. DRC counts start with detailed routing.
 

@@ -4,60 +4,61 @@ Almandine-RXFEC is the receive FEC path of a G.hn powerline modem: a max-log dem
 
 ![Routed rxfec](runs/rxfec_routed.png)
 
-The picture shows the routed database of run signoff-7 (at this scale the same picture as release 1.0's run, signoff-6), with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank.
+The picture shows the routed database of run signoff-8, release 1.1, with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, extracted | 118 MHz (8.474 ns) | +0.017 ns in function mode, +6.601 ns in shift mode; reset recovery +3.11 ns | [signoff-7](runs/signoff-7.rst) |
-| Hold, both corners, extracted | met | +0.001 ns at the fast corner, +0.069 ns at the slow corner, in both modes | [signoff-7](runs/signoff-7.rst) |
-| Decoded throughput, 4320 bits, rate 1/2, 8 iterations | 35 Mb/s (at most 14,565 cycles a block) | 46.0 Mb/s (`block_cycles` 11,079) | [signoff-7](runs/signoff-7.rst), bench run `workload` |
+| Core clock, setup at slow corner with OCV, extracted | 118 MHz (8.474 ns) | +0.016 ns in function mode, +6.600 ns in shift mode; reset recovery +3.11 ns | [signoff-8](runs/signoff-8.rst) |
+| Hold, both corners, extracted | met | +0.039 ns at the fast corner, +0.169 ns at the slow corner, in both modes | [signoff-8](runs/signoff-8.rst) |
+| Decoded throughput, 4320 bits, rate 1/2, 8 iterations | 35 Mb/s (at most 14,565 cycles a block) | 46.0 Mb/s (`block_cycles` 11,079) | [signoff-8](runs/signoff-8.rst), bench run `workload` |
 | Check-node lanes | 12 to 20, planned 20 | 20 | [synth-1](runs/synth-1.rst) |
-| Size | about 31,000 placed cells | 47,459 placed cells and 10 SRAMs, above the estimate (see Size) | [signoff-7](runs/signoff-7.rst) |
-| Outline | the die frozen at RTL freeze | 2,556.48 x 1,704.78 um, 56.3% utilization routed | [signoff-7](runs/signoff-7.rst) |
-| Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database | [signoff-7](runs/signoff-7.rst) |
-| Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-7](runs/signoff-7.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-7](runs/signoff-7.rst) |
-| Clock slew | 150 ps | 79.1 ps on the worst register clock pin | [signoff-7](runs/signoff-7.rst) |
-| Slew, capacitance and fanout | the kit's limits | no pin over at any corner | [signoff-7](runs/signoff-7.rst) |
-| Antenna ratios | the kit's rules | no net over | [signoff-7](runs/signoff-7.rst) |
-| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns | 2.505 ns and 0.856 ns (skew fails); 0.627 ns with the hand-built tree of clock-2, not in the flow | [signoff-7](runs/signoff-7.rst), [clock-2](runs/clock-2.rst), [clock-3](runs/clock-3.rst) |
-| Static IR drop | 3% per rail | 0.26% on the worst rail (VSS; VDD 0.22%), fed over the block's TopMetal1 pins | [signoff-7](runs/signoff-7.rst) |
-| Power on the workload | reported | 94.9 mW at the typical corner (clock 18.0 mW, SRAMs 37.6 mW) | [signoff-7](runs/signoff-7.rst) |
-| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin (fails), 0 padding, 0 reserved-track shapes | [signoff-7](runs/signoff-7.rst) |
-| DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean | [signoff-7](runs/signoff-7.rst) |
+| Size | about 31,000 placed cells | 47,492 placed cells and 10 SRAMs, above the estimate (see Size) | [signoff-8](runs/signoff-8.rst) |
+| Outline | the die frozen at RTL freeze | 2,556.48 x 1,704.78 um, 56.3% utilization routed | [signoff-8](runs/signoff-8.rst) |
+| Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database | [signoff-8](runs/signoff-8.rst) |
+| Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-8](runs/signoff-8.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-8](runs/signoff-8.rst) |
+| Clock slew | 150 ps | 79.1 ps on the worst register clock pin | [signoff-8](runs/signoff-8.rst) |
+| Slew, capacitance and fanout | the kit's limits | no pin over at any corner | [signoff-8](runs/signoff-8.rst) |
+| Antenna ratios | the kit's rules | no net over | [signoff-8](runs/signoff-8.rst) |
+| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns | 2.505 ns and 0.855 ns (skew fails); 0.627 ns with the hand-built tree of clock-2, not in the flow | [signoff-8](runs/signoff-8.rst), [clock-2](runs/clock-2.rst), [clock-3](runs/clock-3.rst) |
+| Static IR drop | 3% per rail | 0.26% on the worst rail (VSS; VDD 0.22%), fed over the block's TopMetal1 pins | [signoff-8](runs/signoff-8.rst) |
+| Power on the workload | reported | 94.9 mW at the typical corner (clock 18.0 mW, SRAMs 37.6 mW) | [signoff-8](runs/signoff-8.rst) |
+| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin (fails), 0 padding, 0 reserved-track shapes | [signoff-8](runs/signoff-8.rst) |
+| DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean | [signoff-8](runs/signoff-8.rst) |
 
-The figures come from one `make signoff` run in a clean clone of commit 4593a7e (run signoff-7). The sign-off command's verdict there was SIGNOFF PASS. Two of the project's own targets still miss, the `core_clk` skew and the clock trunk layers, and `signoff/pending` lists both with their figures and causes.
+The figures come from one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), the build of release 1.1. The sign-off command's verdict there was SIGNOFF PASS, as in run signoff-7 at commit 4593a7e. Two of the project's own targets still miss, the `core_clk` skew and the clock trunk layers, and `signoff/pending` lists both with their figures and causes.
 
 ## Status
 
-Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (26 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the last two only while the extraction still misses, the views and the hand-off folder. In signoff-7 the sign-off command gave SIGNOFF PASS: setup, hold and recovery in both modes at every corner, the clock slew and port skew, slew, capacitance and fanout, antennas, equivalence, crossings, routing, the power grid, IR drop, power, DRC and LVS all passed. The scan shift simulation through all 9 chains, the four-state simulation, the floorplan check and the hand-off's read-back passed on that run's databases.
+Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (26 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the last two only while the extraction still misses, the views and the hand-off folder. In signoff-8 the sign-off command gave SIGNOFF PASS: setup, hold and recovery in both modes at every corner, the clock slew and port skew, slew, capacitance and fanout, antennas, equivalence, crossings, routing, the power grid, IR drop, power, DRC and LVS all passed. The scan shift simulation through all 9 chains, the four-state simulation, the floorplan check and the hand-off's read-back passed on that run's databases.
 
-The margins are small: function-mode setup keeps +0.017 ns and fast hold +0.001 ns, each on one path.
+Function-mode setup keeps +0.016 ns on one lane update path. Fast hold keeps +0.039 ns, since the ECO passes now give a delay cell to every endpoint that meets hold by less than 0.02 ns (run eco-3); in signoff-7 it kept +0.001 ns. The abstract now carries each signal pin's antenna areas, which the hand-off's read-back recomputes from the DEF.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `core_clk` skew over all sinks is 0.856 ns against 0.6 ns. Extracted arrivals are 1.42 times the global-route ones less 0.50 ns (run clock-3), and the latest sinks hang on upper tree nets that join sinks on both sides of an SRAM row. The hand-built upper tree of run clock-2 reached 0.627 ns once routed; with a trim on global-route parasitics it held every sink but the output unit's column gate's 360 to 0.370 ns once routed, while that branch took the skew to 0.772 ns and the insertion delay to 3.119 ns (clock-3d). Neither is in the flow.
+- `core_clk` skew over all sinks is 0.855 ns against 0.6 ns. Extracted arrivals are 1.42 times the global-route ones less 0.50 ns (run clock-3), and the latest sinks hang on upper tree nets that join sinks on both sides of an SRAM row. The hand-built upper tree of run clock-2 reached 0.627 ns once routed; with a trim on global-route parasitics it held every sink but the output unit's column gate's 360 to 0.370 ns once routed, while that branch took the skew to 0.772 ns and the insertion delay to 3.119 ns (clock-3d). Neither is in the flow.
 - The rule report counts 1,017 clock trunk shapes below Metal4, because the detailed router has no per-net layer range.
 
 Review findings 22 to 25, on the clock-leaf step and the ECO's limit repair, are open; the fix of 22 and 23 was tried in clock-3 and left out. Finding 26 is fixed.
 
+A stricter form of the kit's antenna deck, which gives no credit for a diode on the net, run outside the flow on the GDS of signoff-7 and signoff-8, marks two gates at ratios of 200.5 to 201.4 against its 200: one inside the posterior memory `pm2` and the input of one output buffer. The sign-off command's antenna check and the kit's deck as it stands pass both. They are not repaired.
+
 ## Release
 
-Release 1.0 is tagged `v1.0`. It was built and judged by one `make signoff` run in a clean clone of commit a1c63d8 (run signoff-6). The tagged commit adds to that commit only the run's records, `runs/signoff.csv`, the documents and the pending rows of the open items, and changes no file that the build or the checks read apart from the pending list and a comment in the build rules. **Release 1.0 is not signed off.** The sign-off command's verdict was `SIGNOFF FAIL rxfec (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record`, and these items are open:
+Release 1.1 is tagged `v1.1`. It was built and judged by one `make signoff` run in a clean clone of commit d8490dd (run signoff-8). The tagged commit adds to that commit only the run's records, `runs/signoff.csv`, the picture drawn from the run, the documents, the figures of the pending rows and a comment in the build rules. The sign-off command's verdict was `SIGNOFF PASS rxfec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, so release 1.1 is signed off by the sign-off command. Two of the project's own targets stay open, and `signoff/pending` holds them, so `signoff run --release`, which admits nothing open, was not run:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Setup, function mode, slow corner | -0.025 ns on 1 of 18,876 endpoints (signoff-6) | the last ECO pass judges its repairs on placement estimates, 0.156 ns better than the extraction |
-| `core_clk` skew, all sinks, extracted | 0.856 ns (signoff-6); 0.627 ns with the hand-built tree (clock-2) | the output unit's column-gate branch arrives late; the tree builder's upper levels detour round the SRAM rows |
-| Clock trunk wire below Metal4 | 1,017 shapes (signoff-6) | the detailed router has no per-net layer range |
+| `core_clk` skew, all sinks, extracted | 0.855 ns (signoff-8); 0.627 ns with the hand-built tree (clock-2) | the tree builder's upper nets join sinks on both sides of an SRAM row and detour round it; with the hand-built tree, the output unit's column-gate branch arrives late |
+| Clock trunk wire below Metal4 | 1,017 shapes (signoff-8) | the detailed router has no per-net layer range |
 
-The setup miss of release 1.0 is closed at commit 4593a7e, whose run signoff-7 gave SIGNOFF PASS. No release has been made from it, because the project's own skew and trunk targets are still open.
+Release 1.0 is tagged `v1.0`. It was built and judged by one `make signoff` run in a clean clone of commit a1c63d8 (run signoff-6), and **release 1.0 is not signed off**: the sign-off command's verdict was `SIGNOFF FAIL rxfec (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record`. Its open items were a setup miss of -0.025 ns on 1 of 18,876 endpoints in function mode at the slow corner, closed at commit 4593a7e (run signoff-7), and the skew (0.856 ns) and trunk (1,017 shapes) items above.
 
 ## Size
 
-The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-7 it holds 47,459 placed cells and 10 SRAMs: 25,496 logic cells, 9,031 scan flops, 38 clock gates, 3,301 tie cells, 6,145 buffers, 1,155 hold delay cells, 1,988 clock buffers, 305 antenna diodes. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation.
+The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-8 it holds 47,492 placed cells and 10 SRAMs: 25,496 logic cells, 9,031 scan flops, 38 clock gates, 3,301 tie cells, 6,144 buffers, 1,172 hold delay cells, 1,988 clock buffers, 312 antenna diodes. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation.
 
 ## RTL freeze
 
@@ -86,7 +87,7 @@ The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It r
 | `make rules clock-report` | the rule report and the clock script on the routed block |
 | `make scan-sim`, `make four-state` | the scan shift and four-state simulations |
 
-`build/` is a work folder and is never committed. A full `make signoff` took 3.4 hours on 15 cores in run signoff-7.
+`build/` is a work folder and is never committed. A full `make signoff` took 3.5 hours on 15 cores in run signoff-8.
 
 ## Layout of the repository
 
