@@ -299,8 +299,18 @@ set thin [hold_endpoints [expr {$input eq "8_route" ? 0.0 : ""}] $hold_floor]
 progress "[pad_hold_endpoints $thin ${output}_floor] delay cells on [llength $thin] endpoints under the hold floor"
 
 # Repair slew, capacitance and fanout
-repair_design -slew_margin 10 -cap_margin 10
-progress "design repaired"
+# In signoff-9's fourth pass, repair_design stopped the pass on RSZ-0074: after the hold repair, the
+# global route of one net no longer reached one of its pins (GRT-0304). That error alone is reported and
+# the pass goes on, since the pass's extraction counts the limits again and a later pass or sign-off
+# sees any net left over a limit. Any other error stops the pass.
+proc repair_limits_by_design {} {
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10} message options]} {
+        if {![string match "*RSZ-0074*" $message]} { return -options $options $message }
+        return "design repair stopped on RSZ-0074, left to the extraction"
+    }
+    return "design repaired"
+}
+progress [repair_limits_by_design]
 
 # Repair the limits that the extracted wires break
 source flow/fanout_tree.tcl
@@ -335,8 +345,7 @@ progress "shift mode repaired"
 # Repair the limits again
 # The timing repairs can leave a net over the fanout, slew or capacitance limit, as at global route,
 # where a register output kept 10 loads after every repair.
-repair_design -slew_margin 10 -cap_margin 10
-progress "design repaired after the timing repairs"
+progress "[repair_limits_by_design] after the timing repairs"
 
 # Release the limit repair's cells
 # The marks come off once the timing repairs are done, because repair_antennas cannot connect a diode
@@ -361,7 +370,9 @@ progress "detailed route done"
 
 # Repair the antennas that the new wires break
 # Up to three rounds, each a repair and an incremental route, while check_antennas finds a violation or
-# a diode takes a driver over the fanout limit. One round left one net over the ratio in signoff-5.
+# a driver is over the fanout limit. One round left one net over the ratio in signoff-5. A round that
+# finds no antenna violation and can split no driver ends them: in signoff-9's second pass, three rounds
+# of 5 minutes each left one held clock driver as it was.
 set violations [check_antennas -report_file $flow_dir/reports/${output}_antenna.rpt]
 if {![string is integer -strict $violations]} { error "check_antennas gave no count" }
 set over [llength [fanout_violators]]
@@ -371,7 +382,15 @@ for {set round 1} {($violations || $over) && $round <= 3} {incr round} {
     global_route -start_incremental
     remove_fillers
     if {$violations} { repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 }
-    progress [repair_fanout $clock_nets fanout_${output}_$round]
+    set fanout_line [repair_fanout $clock_nets fanout_${output}_$round]
+    progress $fanout_line
+    if {![regexp {: (\d+) split, } $fanout_line -> split]} { error "unread fanout repair line: $fanout_line" }
+    if {!$violations && !$split} {
+        # Nothing changed: a held driver over the limit stays for the extraction to count
+        global_route -end_incremental
+        progress "no antenna violation and no driver split in round $round, the rounds end"
+        break
+    }
     place_new_cells $before
     clear_changed_wires $before
     global_route -end_incremental -verbose

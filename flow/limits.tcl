@@ -159,15 +159,45 @@ proc fanout_violators {} {
     sta::redirect_string_begin
     report_check_types -max_fanout -violators -corner slow
     set text [sta::redirect_string_end]
+    return [signal_fanout_rows $text]
+}
+
+# Read a fanout report and count each driver's loads without antenna diodes
+# Sign-off's electrical check counts no antenna diode as a load: on signoff-8's final database it read
+# fanout16143/X as 8 loads (at most 8), where OpenSTA counts 9 with the diode on that net. The flow
+# counts the same way, so that a diode alone neither starts a repair pass nor an antenna round. A line
+# that the pattern does not read stops the count.
+proc signal_fanout_rows {text} {
     set rows {}
     foreach line [split $text "\n"] {
         if {[regexp {^\s*$} $line] || [regexp {^(max fanout|Pin\s+Limit|-+$)} $line]} continue
         if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-?\d+)?\s*\(VIOLATED\)$} $line -> pin limit fanout]} {
             error "limits: unread line in the fanout report: $line"
         }
-        lappend rows [list $pin $limit $fanout]
+        set loads [signal_loads $pin]
+        if {$loads > $limit} {
+            lappend rows [list $pin $limit $loads]
+        } else {
+            puts "limits: $pin drives $fanout pins, $loads without antenna diodes (at most $limit)"
+        }
     }
     return $rows
+}
+
+# Loads of a driver pin or input port, antenna diodes left out
+proc signal_loads {name} {
+    set net [limit_net $name]
+    if {$net eq "NULL"} { error "limits: $name has no net" }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        incr loads
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} { incr loads }
+    }
+    return $loads
 }
 
 # Move loads off drivers over the fanout limit

@@ -44,15 +44,23 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -format full_clo
     -digits 3 >> $report
 
 # Count electrical violations for each corner
+# Fanout is counted without antenna diodes, as sign-off counts it (flow/limits.tcl).
+source flow/limits.tcl
 proc count_violators {file} {
     set counts {slew 0 capacitance 0 fanout 0}
     set kind ""
+    set fanout_lines {}
     set channel [open $file]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
-        if {$kind ne "" && [string match "*VIOLATED*" $line]} { dict incr counts $kind }
+        if {$kind eq "fanout" && [string match "*VIOLATED*" $line]} {
+            lappend fanout_lines $line
+        } elseif {$kind ne "" && [string match "*VIOLATED*" $line]} {
+            dict incr counts $kind
+        }
     }
     close $channel
+    dict set counts fanout [llength [signal_fanout_rows [join $fanout_lines "\n"]]]
     return $counts
 }
 set summary {}
