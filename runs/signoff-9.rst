@@ -3,7 +3,7 @@ signoff-9: the hand-built clock tree through the ECO passes
 
 ``make signoff`` ran in a clean clone of commit 42a3771 with an empty ``build/`` on 15 cores, back-end stages on 12 threads. The tree stage stopped at once on a Tcl parse error in the check that drops a tap for a single clock gate, after synthesis, floorplan and placement had been built. Commit 523d867 fixes that line and measures SRAM clock pins at their pins in the leaf step. The clone was fast-forwarded to it with no other change in the tree, and ``make signoff`` was started again, which rebuilt every stage from the tree stage on. Synthesis, floorplan and placement are the same files in both commits. The run then shared the machine with the end of run clock-4g and with short read-only probes.
 
-The run was in its fourth ECO pass when these records were committed. Its final database, the sign-off command, the project's own scripts on the final database and the hand-off had not run, so every figure below is the flow's own, read on the run's intermediate databases with the flow's extraction, and this run signs nothing off.
+The run was in its fourth ECO pass when these records were committed. Read afterwards, its build log shows that the fourth pass had already stopped: ``repair_design`` after the timing repairs ended on RSZ-0074 ("Failed to build tree from global routes for pin 'place9309/X' ... found route to 7 pins, expected 8") after GRT-0304 warnings that two nets' guides no longer reached a pin. ``full_signoff.sh`` then ran its later steps on the missing final database, and all of them that need it failed. No final database was written, so the sign-off command, the project's own scripts on it and the hand-off judged nothing, and every figure below is the flow's own, read on the run's intermediate databases with the flow's extraction, and this run signs nothing off.
 
 Against signoff-8 the flow changes the clock tree (runs clock-4a to clock-4g): a hard placement blockage keeps the channel between ``cm0`` and ``cm2`` empty through placement, the hand-built upper tree replaces the tree builder's, the column gate's registers are split by zone, far leaf buffers move to their sinks, and the trim runs at global route in a step of its own. The ECO passes count fanout misses, check a clean summary in shift mode, report the trunk count, hold the limit repair's cells through the timing repairs and take a 20% margin on SRAM nets (review findings 24 and 25).
 

@@ -1,0 +1,246 @@
+# Clock trunk route on Metal4 and Metal5
+# The detailed router takes no layer range for single nets, so the trunk is routed alone first with
+# Metal4 as the lowest routing layer, in a session of its own. In the next session its wires are held
+# as special wiring, which the router keeps as fixed shapes and does not route, while every other net
+# is routed around them. Run route-3 routed the other nets in the session that had routed the trunk:
+# the router kept the design that it had read in the first call, and its first iteration made no
+# progress in 29 minutes.
+source flow/trunk_count.tcl
+
+# Record a guide as a list
+proc guide_record {guide} {
+    set box [$guide getBox]
+    return [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+}
+
+# Put saved guides back
+proc restore_guides {aside} {
+    set box [odb::new_Rect 0 0 0 0]
+    dict for {net records} $aside {
+        foreach record $records {
+            lassign $record layer via_layer x0 y0 x1 y1 congested jumper connected
+            $box init $x0 $y0 $x1 $y1
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            if {$jumper} { $guide setIsJumper 1 }
+            if {$connected} { $guide setIsConnectedToTerm 1 }
+        }
+    }
+}
+
+# Set the guides of all other nets aside
+# The detailed router routes only nets with guides, so a net list is routed alone by clearing every
+# other net's guides for the run.
+proc set_guides_aside {nets} {
+    set keep {}
+    foreach net $nets { dict set keep $net 1 }
+    set aside {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[dict exists $keep $net] || [$net isSpecial]} continue
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        dict set aside $net [lmap guide $guides { guide_record $guide }]
+        $net clearGuides
+    }
+    return $aside
+}
+
+# Route trunk nets alone on Metal4 and Metal5
+# Returns the router's violation count.
+proc route_trunk_alone {nets report} {
+    set aside [set_guides_aside $nets]
+    set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+    detailed_route -output_drc $report -verbose 1
+    restore_guides $aside
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    set unrouted [llength [lmap net $nets { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
+    puts "trunk route: [llength $nets] nets routed alone, $markers router violations, $unrouted nets without wire"
+    if {$unrouted} { error "trunk route: $unrouted trunk nets left without wire" }
+    return $markers
+}
+
+# Hold routed trunk wires as special wiring
+# Each net's routed wire is detached and copied shape for shape into special wiring of the same net.
+# Nets without a wire are left as they are, for the router to route. Returns what release_trunk_wires
+# needs to put the original wires back, with their pin connections. The router reads special nets only
+# when it reads the design, at its first call in a session, so the wires are held before that call and
+# stay held until the session's last route.
+proc hold_trunk_wires {nets} {
+    set held {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+                    set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+        $wire detach
+        $net setSpecial
+        dict set held $net [list $wire $swire]
+    }
+    puts "trunk hold: [dict size $held] of [llength $nets] trunk nets held as special wiring"
+    return $held
+}
+
+# Put held trunk wires back
+proc release_trunk_wires {held} {
+    dict for {net pair} $held {
+        lassign $pair wire swire
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} { error "trunk hold: [$net getName] was routed while held" }
+        $wire attach $net
+    }
+    puts "trunk hold: [dict size $held] trunk nets released"
+}
+
+# Move trunk cells off the Metal4 supply straps
+# The router reaches a trunk cell's Metal1 pin with a via stack to Metal4 over the pin, and under a
+# strap the stack shorts to it (run route-3). Each trunk cell whose trunk pins come within 0.5 um of a
+# strap moves by whole sites to the nearest position clear of every strap, in its row, off the SRAMs,
+# fixed cells, blockages and other trunk cells, and the rows are legalized around the moved cells. The
+# trunk cells are held FIRM from here to the end of the route stage, since their wires are routed once.
+# The keep-off of 0.5 um holds a via's Metal4 pad (0.2 by 0.29 um) at the wide-wire spacing of 0.24 um
+# from the strap.
+proc clear_trunk_cells_of_straps {trunk} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance [expr {round(0.5 * $dbu)}]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal4"} continue
+                lappend straps [list [expr {[$sbox xMin] - $clearance}] [$sbox yMin] [expr {[$sbox xMax] + $clearance}] [$sbox yMax]]
+            }
+        }
+    }
+
+    # Trunk pins by cell
+    set pins {}
+    foreach net $trunk {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            dict lappend pins [$iterm getInst] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Row spans, and the SRAMs, fixed cells and placement blockages
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+        set box [$inst getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    set cells [dict keys $pins]
+    set taken {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        dict set taken $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved 0
+    set farthest 0
+    set stuck {}
+    dict for {inst boxes} $pins {
+        set conflict 0
+        foreach box $boxes { if {[boxes_overlap $box $straps]} { set conflict 1 } }
+        if {!$conflict} continue
+        set cell [dict get $taken $inst]
+        set reach [list [expr {[lindex $cell 0] - 101 * $site}] [lindex $cell 1] [expr {[lindex $cell 2] + 101 * $site}] [lindex $cell 3]]
+        set near_straps [lmap box $straps { expr {[boxes_overlap $box [list $reach]] ? $box : [continue]} }]
+        set near_blocked [lmap box $blocked { expr {[boxes_overlap $box [list $reach]] ? $box : [continue]} }]
+        set others [lmap box [dict values [dict remove $taken $inst]] { expr {[boxes_overlap $box [list $reach]] ? $box : [continue]} }]
+        set shift ""
+        for {set k 1} {$k <= 100 && $shift eq ""} {incr k} {
+            foreach dx [list [expr {$k * $site}] [expr {-$k * $site}]] {
+                set clear 1
+                foreach box $boxes {
+                    if {[boxes_overlap [shifted_box $box $dx] $near_straps]} { set clear 0 }
+                }
+                set target [shifted_box $cell $dx]
+                set in_row 0
+                if {[dict exists $spans [lindex $target 1]]} {
+                    foreach span [dict get $spans [lindex $target 1]] {
+                        if {[lindex $span 0] <= [lindex $target 0] && [lindex $target 2] <= [lindex $span 1]} { set in_row 1 }
+                    }
+                }
+                if {$clear && $in_row && ![boxes_overlap $target $near_blocked] && ![boxes_overlap $target $others]} {
+                    set shift $dx
+                    break
+                }
+            }
+        }
+        if {$shift eq ""} {
+            lappend stuck [$inst getName]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift}] $y
+        $inst setPlacementStatus FIRM
+        dict set taken $inst [shifted_box $cell $shift]
+        incr moved
+        set farthest [expr {max($farthest, abs($shift))}]
+    }
+    puts [format "trunk route: %d of %d trunk cells moved off the Metal4 straps, by at most %.2f um, %d without room" \
+        $moved [llength $cells] [expr {$farthest / double($dbu)}] [llength $stuck]]
+    foreach name [lrange $stuck 0 4] { puts "trunk route:   no room beside the straps: $name" }
+
+    foreach inst $cells { $inst setPlacementStatus FIRM }
+    detailed_placement
+    check_placement
+
+    set close 0
+    foreach net $trunk {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            if {[boxes_overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $straps]} { incr close }
+        }
+    }
+    puts "trunk route: $close trunk pins within 0.5 um of a Metal4 strap after legalizing"
+    return $cells
+}
+
+# Test a box against a list of boxes
+proc boxes_overlap {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other a0 b0 a1 b1
+        if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} { return 1 }
+    }
+    return 0
+}
+
+# Shift a box along its row
+proc shifted_box {box dx} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 + $dx}] $y0 [expr {$x1 + $dx}] $y1]
+}
