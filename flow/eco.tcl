@@ -217,6 +217,22 @@ set before [record_layout]
 global_route -start_incremental
 remove_fillers
 
+# Split clock leaf nets whose sinks lie far apart
+# Only leaves that span more than 600 um are split (flow/clock_leaf_split.tcl): in signoff-10 the two
+# ring_clk leaves that did spanned 843 and 1,480 um, and the clock slew misses were on ring_clk
+# registers, while core_clk leaves of up to 386 um met the slew limit, and a buffer added on them would
+# delay their sinks against the core_clk skew budget. The new buffers and nets join the held clock network.
+source flow/fanout_tree.tcl
+source flow/clock_leaf_split.tcl
+foreach buffer [split_spread_clock_leaves 600 150 clock_leaf_$output] {
+    $buffer setDoNotTouch 1
+    dict set clock_cells $buffer 1
+    set net [[signal_pin $buffer output] getNet]
+    $net setDoNotTouch 1
+    dict set clock_nets $net 1
+}
+progress "clock leaves split"
+
 # Repair antennas on the routed wires
 # The diodes go in with the other edits, so that one detailed route serves both.
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10

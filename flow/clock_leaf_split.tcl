@@ -1,0 +1,122 @@
+# Split clock leaf nets whose sinks lie far apart
+# The tree builder clusters the sparse ring clock's registers loosely, and the tree stage then moves a
+# leaf buffer with a far sink to the centre of its sinks. In signoff-10 one ring_clk leaf buffer so
+# stood halfway between registers 840 um apart, and with four antenna diodes on its wire the registers
+# at both ends read 279 ps of clock slew at the typical corner, against the specification's 150 ps.
+#
+# A leaf net is a clock net that drives a register or SRAM clock pin. Where its sinks span more than
+# max_extent um in x or y, they are grouped so that each sink lies within group_reach um of another in
+# its group. The group nearest the driver stays on it; every other group gets an sg13g2_buf_8, the tree
+# builder's clustering buffer, at its centre, on a net of its own. Antenna diodes stay on the driver's
+# net, whose wire they protect. Returns the new buffers.
+proc split_spread_clock_leaves {max_extent group_reach prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set register_pins {}
+    foreach pin [sta::all_registers -clock_pins] { dict set register_pins [sta::sta_to_db_pin $pin] 1 }
+
+    # Walk the clock network from the ports
+    set nets {}
+    foreach port {core_clk ring_clk} { lappend nets [[$block findBTerm $port] getNet] }
+    set seen {}
+    set leaves {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $register_pins $iterm] || [$master isBlock]} {
+                lappend sinks $iterm
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} [$master getName]]} continue
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+            }
+        }
+        if {[llength $sinks]} { dict set leaves $net $sinks }
+    }
+
+    set reach [expr {round($group_reach * $dbu)}]
+    set limit [expr {round($max_extent * $dbu)}]
+    set buffers {}
+    set index 0
+    dict for {net sinks} $leaves {
+        set points {}
+        foreach iterm $sinks { lappend points [list $iterm {*}[pin_location $iterm]] }
+        set xs [lmap point $points { lindex $point 1 }]
+        set ys [lmap point $points { lindex $point 2 }]
+        set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {$extent <= $limit} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} {
+            puts "clock leaves: [$net getName] spans [format %.0f [expr {$extent / double($dbu)}]] um and has no driving cell, kept"
+            continue
+        }
+
+        # Group the sinks by single linkage
+        set groups {}
+        set left $points
+        while {[llength $left]} {
+            set group [list [lindex $left 0]]
+            set left [lrange $left 1 end]
+            set grown 1
+            while {$grown} {
+                set grown 0
+                set rest {}
+                foreach point $left {
+                    set near 0
+                    foreach member $group {
+                        if {abs([lindex $point 1] - [lindex $member 1]) + abs([lindex $point 2] - [lindex $member 2]) <= $reach} {
+                            set near 1
+                            break
+                        }
+                    }
+                    if {$near} { lappend group $point; set grown 1 } else { lappend rest $point }
+                }
+                set left $rest
+            }
+            lappend groups $group
+        }
+        if {[llength $groups] < 2} {
+            puts "clock leaves: [$net getName] spans [format %.0f [expr {$extent / double($dbu)}]] um in one group, kept"
+            continue
+        }
+
+        # Keep the group nearest the driver, buffer the others
+        lassign [pin_location $driver] dx dy
+        set nearest ""
+        set best ""
+        foreach group $groups {
+            lassign [group_centre $group] gx gy
+            set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+            if {$best eq "" || $distance < $best} { set best $distance; set nearest $group }
+        }
+        foreach group $groups {
+            if {$group eq $nearest} continue
+            lassign [group_centre $group] gx gy
+            set buffer [place_new_cell ${prefix}_buf_$index sg13g2_buf_8 $gx $gy]
+            set child [odb::dbNet_create $block ${prefix}_net_$index]
+            $child setSigType CLOCK
+            foreach point $group {
+                [lindex $point 0] disconnect
+                [lindex $point 0] connect $child
+            }
+            [signal_pin $buffer output] connect $child
+            [signal_pin $buffer input] connect $net
+            lappend buffers $buffer
+            puts [format "clock leaves: %s spans %.0f um, %d sinks at (%.1f %.1f) moved behind %s" [$net getName] \
+                [expr {$extent / double($dbu)}] [llength $group] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] \
+                [$buffer getName]]
+            incr index
+        }
+    }
+    puts "clock leaves: [dict size $leaves] leaf nets, $index buffers added"
+    return $buffers
+}
