@@ -61,7 +61,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Count the clock trunk as the rule report does
-source flow/route_trunk.tcl
+source flow/trunk_count.tcl
 lassign [trace_clock_trunk] trunk_nets
 set trunk_wires {}
 foreach net $trunk_nets { dict set trunk_wires [$net getName] [lsort [wire_boxes $net]] }
@@ -379,12 +379,8 @@ place_new_cells $before
 clear_changed_wires $before
 
 # Route the changed nets
-# The trunk nets that kept their wires are held as special wiring through every route of the pass, so
-# that the router neither moves them nor routes them off Metal4 and Metal5 (flow/route_trunk.tcl). A
-# trunk net whose pins changed has lost its wire and is routed with the others.
 global_route -end_incremental -congestion_report_file $flow_dir/reports/${output}_congestion.rpt -verbose
 progress "global route done"
-set trunk_held [hold_trunk_wires $trunk_nets]
 detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
 progress "detailed route done"
 
@@ -422,7 +418,6 @@ for {set round 1} {($violations || $over) && $round <= 3} {incr round} {
 }
 
 # Count the router's violations
-release_trunk_wires $trunk_held
 set channel [open $flow_dir/reports/${output}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel

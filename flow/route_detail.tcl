@@ -7,8 +7,10 @@ set ::clock_tree_built 1
 source flow/route_trunk.tcl
 
 # Pick the step
-# ROUTE_STEP=trunk routes the clock trunk alone (8_route_trunk); the default step routes the rest.
-set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "rest"}]
+# By default (ROUTE_STEP=all) one session routes every net from 7_groute. With TRUNK_FIRST=1 the build
+# rules route the clock trunk alone first (ROUTE_STEP=trunk, 8_route_trunk) and the rest in a session of
+# its own (ROUTE_STEP=rest); that route is a trial (run route-5) and not yet the flow's default.
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
 if {$step eq "trunk"} {
     load_stage 7_groute
     set_placement_padding -masters [padded_masters] -left 1 -right 1
@@ -22,36 +24,64 @@ if {$step eq "trunk"} {
     global_connect
     check_placement
 
-    # Route the trunk alone
+    # Route the trunk alone, and repair its antennas
+    # The trunk's guides are cleared once it is routed, so that the route of the other nets, which
+    # leaves the wire of a net without guides as it is, keeps the trunk as laid. Its antennas are
+    # therefore repaired here, with the trunk alone.
     set markers [route_trunk_alone $trunk $flow_dir/reports/8_route_trunk_drc.rpt]
+    for {set round 1} {$round <= 2} {incr round} {
+        set violations [check_antennas -report_file $flow_dir/reports/8_route_trunk_antenna_$round.rpt]
+        if {![string is integer -strict $violations]} { error "check_antennas gave no count" }
+        puts "antennas: $violations violations on the trunk after its route, round $round"
+        if {!$violations} break
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_placement
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        set markers [route_trunk_alone $trunk $flow_dir/reports/8_route_trunk_drc.rpt]
+    }
+    foreach net $trunk { $net clearGuides }
     set count [count_trunk_shapes $trunk 2.0]
     puts "route: trunk alone, $markers router violations, [dict get $count shapes] trunk shapes below Metal4 outside pin access"
     save_stage 8_route_trunk
     exit
-} elseif {$step ne "rest"} {
-    error "ROUTE_STEP must be trunk or rest"
+} elseif {$step eq "rest"} {
+    # Route the other nets around the trunk, in a new session
+    load_stage 8_route_trunk
+    set_placement_padding -masters [padded_masters] -left 1 -right 1
+    lassign [trace_clock_trunk] trunk
+    set trunk_cells {}
+    foreach net $trunk {
+        foreach iterm [$net getITerms] { dict set trunk_cells [$iterm getInst] 1 }
+    }
+} elseif {$step eq "all"} {
+    load_stage 7_groute
+    set_placement_padding -masters [padded_masters] -left 1 -right 1
+    set trunk {}
+    set trunk_cells {}
+
+    # Fill the rows
+    # Decap cells break the kit's M1.b rule, so only plain filler cells are used. Placed before detailed
+    # routing, they leave the router's result clean.
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+} else {
+    error "ROUTE_STEP must be all, trunk or rest"
 }
 
-load_stage 8_route_trunk
-set_placement_padding -masters [padded_masters] -left 1 -right 1
-lassign [trace_clock_trunk] trunk
-set trunk_cells {}
-foreach net $trunk {
-    foreach iterm [$net getITerms] { dict set trunk_cells [$iterm getInst] 1 }
-}
-
-# Route the other nets around the held trunk
-set held [hold_trunk_wires $trunk]
-if {[dict size $held] != [llength $trunk]} { error "route: [expr {[llength $trunk] - [dict size $held]}] trunk nets have no wire" }
+# Route
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route \
     -output_drc $flow_dir/reports/8_route_drc.rpt -verbose 1
 
+# Keep the routed block before antenna repair, so a failed repair costs no routing run
+write_db $flow_dir/8_route_first.odb
+
 # Repair remaining antennas on the routed wires
 # Each round costs another pass of the detailed router, so it runs only while check_antennas finds one.
-# Diodes need free sites, so the filler cells come out for the repair. The trunk stays held through the
-# rounds, so check_antennas and repair_antennas see the other nets only; the trunk's antenna count comes
-# after its release, and the ECO passes repair what it leaves.
+# Diodes need free sites, so the filler cells come out for the repair.
 for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas -report_file $flow_dir/reports/8_antenna_$round.rpt]
     if {![string is integer -strict $violations]} { error "check_antennas gave no count" }
@@ -67,10 +97,10 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Count the router's violations
-release_trunk_wires $held
 set channel [open $flow_dir/reports/8_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
+if {![llength $trunk]} { lassign [trace_clock_trunk] trunk }
 set count [count_trunk_shapes $trunk 2.0]
 puts "route: $markers router violations, [check_antennas] antenna violations,\
     [dict get $count shapes] trunk shapes below Metal4 outside pin access"

@@ -1,10 +1,11 @@
-# Clock trunk route on Metal4 and Metal5
+# Clock trunk route on Metal4 and Metal5 (TRUNK_FIRST=1, trial route-5)
 # The detailed router takes no layer range for single nets, so the trunk is routed alone first with
-# Metal4 as the lowest routing layer, in a session of its own. In the next session its wires are held
-# as special wiring, which the router keeps as fixed shapes and does not route, while every other net
-# is routed around them. Run route-3 routed the other nets in the session that had routed the trunk:
-# the router kept the design that it had read in the first call, and its first iteration made no
-# progress in 29 minutes.
+# Metal4 as the lowest routing layer, in a session of its own, and its guides are then cleared. In the
+# next session every other net is routed, and the router leaves the wire of a net without guides as it
+# is. Run route-3 routed the other nets in the session that had routed the trunk: the router kept the
+# design that it had read in its first call, and its first iteration made no progress in 29 minutes.
+# Holding the trunk as special wiring instead routed the rest cleanly, but the router then crashed
+# while writing pin access points back to the database (signal 11, route-5).
 source flow/trunk_count.tcl
 
 # Record a guide as a list
@@ -59,56 +60,6 @@ proc route_trunk_alone {nets report} {
     puts "trunk route: [llength $nets] nets routed alone, $markers router violations, $unrouted nets without wire"
     if {$unrouted} { error "trunk route: $unrouted trunk nets left without wire" }
     return $markers
-}
-
-# Hold routed trunk wires as special wiring
-# Each net's routed wire is detached and copied shape for shape into special wiring of the same net.
-# Nets without a wire are left as they are, for the router to route. Returns what release_trunk_wires
-# needs to put the original wires back, with their pin connections. The router reads special nets only
-# when it reads the design, at its first call in a session, so the wires are held before that call and
-# stay held until the session's last route.
-proc hold_trunk_wires {nets} {
-    set held {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
-                    set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
-                    odb::dbSBox_create $swire $via $x $y NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                }
-            }
-        }
-        $wire detach
-        $net setSpecial
-        dict set held $net [list $wire $swire]
-    }
-    puts "trunk hold: [dict size $held] of [llength $nets] trunk nets held as special wiring"
-    return $held
-}
-
-# Put held trunk wires back
-proc release_trunk_wires {held} {
-    dict for {net pair} $held {
-        lassign $pair wire swire
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} { error "trunk hold: [$net getName] was routed while held" }
-        $wire attach $net
-    }
-    puts "trunk hold: [dict size $held] trunk nets released"
 }
 
 # Move trunk cells off the Metal4 supply straps
