@@ -8,7 +8,8 @@
 # max_extent um in x or y, they are grouped so that each sink lies within group_reach um of another in
 # its group. The group nearest the driver stays on it; every other group gets an sg13g2_buf_8, the tree
 # builder's clustering buffer, at its centre, on a net of its own. Antenna diodes stay on the driver's
-# net, whose wire they protect. Returns the new buffers.
+# net, whose wire they protect. A held net is opened for the edit and held again. Returns the new
+# buffers.
 proc split_spread_clock_leaves {max_extent group_reach prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -104,12 +105,15 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
             set buffer [place_new_cell ${prefix}_buf_$index sg13g2_buf_8 $gx $gy]
             set child [odb::dbNet_create $block ${prefix}_net_$index]
             $child setSigType CLOCK
+            set held [$net isDoNotTouch]
+            if {$held} { $net setDoNotTouch 0 }
             foreach point $group {
                 [lindex $point 0] disconnect
                 [lindex $point 0] connect $child
             }
             [signal_pin $buffer output] connect $child
             [signal_pin $buffer input] connect $net
+            if {$held} { $net setDoNotTouch 1 }
             lappend buffers $buffer
             puts [format "clock leaves: %s spans %.0f um, %d sinks at (%.1f %.1f) moved behind %s" [$net getName] \
                 [expr {$extent / double($dbu)}] [llength $group] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] \
