@@ -8,7 +8,9 @@
 # max_extent um in x or y, they are grouped so that each sink lies within group_reach um of another in
 # its group. The group nearest the driver stays on it; every other group gets an sg13g2_buf_8, the tree
 # builder's clustering buffer, at its centre, on a net of its own. Antenna diodes stay on the driver's
-# net, whose wire they protect. A held net is opened for the edit and held again. Returns the new
+# net, whose wire they protect. Registers on a net that also drives two or more clock cells all move
+# behind such buffers: in signoff-10 one register hung alone on a tree net of six buffers, across an
+# SRAM row on 1,548 um of wire, and read 191 ps of clock slew at the typical corner. A held net is opened for the edit and held again. Returns the new
 # buffers.
 proc split_spread_clock_leaves {max_extent group_reach prefix} {
     set block [ord::get_db_block]
@@ -21,39 +23,49 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
     foreach port {core_clk ring_clk} { lappend nets [[$block findBTerm $port] getNet] }
     set seen {}
     set leaves {}
+    set mixed {}
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         if {[dict exists $seen $net]} continue
         dict set seen $net 1
         set sinks {}
+        set registers {}
+        set cells 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[dict exists $register_pins $iterm] || [$master isBlock]} {
                 lappend sinks $iterm
+                if {![$master isBlock]} { lappend registers $iterm }
                 continue
             }
             if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} [$master getName]]} continue
+            incr cells
             foreach pin [$inst getITerms] {
                 if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
             }
         }
-        if {[llength $sinks]} { dict set leaves $net $sinks }
+        if {$cells >= 2 && [llength $registers]} {
+            dict set mixed $net $registers
+        } elseif {[llength $sinks]} {
+            dict set leaves $net $sinks
+        }
     }
 
     set reach [expr {round($group_reach * $dbu)}]
     set limit [expr {round($max_extent * $dbu)}]
     set buffers {}
     set index 0
-    dict for {net sinks} $leaves {
+    dict for {net sinks} [dict merge $leaves $mixed] {
         set points {}
         foreach iterm $sinks { lappend points [list $iterm {*}[pin_location $iterm]] }
         set xs [lmap point $points { lindex $point 1 }]
         set ys [lmap point $points { lindex $point 2 }]
         set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-        if {$extent <= $limit} continue
+        set is_mixed [dict exists $mixed $net]
+        if {!$is_mixed && $extent <= $limit} continue
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq ""} {
@@ -85,7 +97,7 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
             }
             lappend groups $group
         }
-        if {[llength $groups] < 2} {
+        if {!$is_mixed && [llength $groups] < 2} {
             puts "clock leaves: [$net getName] spans [format %.0f [expr {$extent / double($dbu)}]] um in one group, kept"
             continue
         }
@@ -100,7 +112,7 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
             if {$best eq "" || $distance < $best} { set best $distance; set nearest $group }
         }
         foreach group $groups {
-            if {$group eq $nearest} continue
+            if {!$is_mixed && $group eq $nearest} continue
             lassign [group_centre $group] gx gy
             set buffer [place_new_cell ${prefix}_buf_$index sg13g2_buf_8 $gx $gy]
             set child [odb::dbNet_create $block ${prefix}_net_$index]
@@ -121,6 +133,6 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
             incr index
         }
     }
-    puts "clock leaves: [dict size $leaves] leaf nets, $index buffers added"
+    puts "clock leaves: [dict size $leaves] leaf nets, [dict size $mixed] nets that drive registers and clock cells, $index buffers added"
     return $buffers
 }

@@ -218,10 +218,11 @@ global_route -start_incremental
 remove_fillers
 
 # Split clock leaf nets whose sinks lie far apart
-# Only leaves that span more than 600 um are split (flow/clock_leaf_split.tcl): in signoff-10 the two
-# ring_clk leaves that did spanned 843 and 1,480 um, and the clock slew misses were on ring_clk
-# registers, while core_clk leaves of up to 386 um met the slew limit, and a buffer added on them would
-# delay their sinks against the core_clk skew budget. The new buffers and nets join the held clock network.
+# Leaves that span more than 600 um are split, and registers on nets that also drive clock cells move
+# behind buffers of their own (flow/clock_leaf_split.tcl). In signoff-10 two ring_clk leaves spanned 843
+# and 1,480 um, and they and one such core_clk register held the three clock slew misses. core_clk leaves
+# of up to 386 um are left whole, because a buffer on them would delay their sinks against the skew
+# budget. The new buffers and nets join the held clock network.
 source flow/fanout_tree.tcl
 source flow/clock_leaf_split.tcl
 foreach buffer [split_spread_clock_leaves 600 150 clock_leaf_$output] {
@@ -234,8 +235,15 @@ foreach buffer [split_spread_clock_leaves 600 150 clock_leaf_$output] {
 progress "clock leaves split"
 
 # Repair antennas on the routed wires
-# The diodes go in with the other edits, so that one detailed route serves both.
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+# The diodes go in with the other edits, so that one detailed route serves both. The clock nets are
+# opened for it, since repair_antennas stops on a held net (ODB-0373), and a clock net rerouted by the
+# pass can break the ratio.
+proc repair_antennas_on_all_nets {} {
+    foreach net [dict keys $::clock_nets] { $net setDoNotTouch 0 }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    foreach net [dict keys $::clock_nets] { $net setDoNotTouch 1 }
+}
+repair_antennas_on_all_nets
 progress "antennas repaired"
 
 # Read the extracted parasitics of the routed block
@@ -397,12 +405,14 @@ for {set round 1} {($violations || $over) && $round <= 3} {incr round} {
     set before [record_layout]
     global_route -start_incremental
     remove_fillers
-    if {$violations} { repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 }
+    if {$violations} { repair_antennas_on_all_nets }
     set fanout_line [repair_fanout $clock_nets fanout_${output}_$round]
     progress $fanout_line
     if {![regexp {: (\d+) split, } $fanout_line -> split]} { error "unread fanout repair line: $fanout_line" }
     if {!$violations && !$split} {
         # Nothing changed: a held driver over the limit stays for the extraction to count
+        filler_placement $fill_cells
+        global_connect
         global_route -end_incremental
         progress "no antenna violation and no driver split in round $round, the rounds end"
         break
