@@ -427,6 +427,10 @@ for {set round 1} {($violations || $over) && $round <= 3} {incr round} {
     progress "$violations antenna violations and $over drivers over the fanout limit after antenna round $round"
 }
 
+# Route nets left without wire
+source flow/unrouted.tcl
+progress [route_unrouted_nets $flow_dir/reports/${output}_drc.rpt]
+
 # Count the router's violations
 set channel [open $flow_dir/reports/${output}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
