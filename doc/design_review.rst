@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,68 @@ The plan was reviewed before design work by readers who had only the requirement
      - low
      - Fixed at commit 42a3771: only a tap with a single clock gate is dropped, and an empty tap is removed.
      - Tree-stage log.
+   * - 35
+     - When the ECO's antenna rounds ended early, with no antenna violation and no driver that could be split, the pass left the loop after removing the fillers and before placing them again, so it would have saved its block without filler cells.
+     - high
+     - Fixed at commit 551c2ca: the rows are filled and connected before the loop ends.
+     - No run has yet taken that path.
+   * - 36
+     - The third clock slew miss of signoff-10 was not a ring clock register but ``u_input_path.u_handoff.pm_write_data[13]``, alone on a tree net that also drives six buffers, across an SRAM row on 1,548 um of wire (191 ps at the typical corner, 219.84 ps in signoff-12). The leaf split measures only the spread between sinks and cannot see it.
+     - high
+     - Fixed at commit 551c2ca: registers on a net that also drives two or more clock cells move behind an ``sg13g2_buf_8`` of their own (10 nets on route-5's block).
+     - Run signoff-13, the sign-off ``clocks`` check.
+   * - 37
+     - A clock net counts as trunk only if it drives no sink, so a net that drives the next buffer level and a register is a leaf, and its wire below Metal4 is not counted: ten nets on route-5's block drive two or more clock cells and one to three registers.
+     - medium
+     - Fixed in part at commit 551c2ca: such nets lose their registers and become trunk nets that the rule report counts. Nets with one clock cell and registers stay leaves. The ECO routes the changed nets without a layer floor, so the rule count can rise (finding 43).
+     - Rule report of signoff-13.
+   * - 38
+     - The trunk-first route checks the trunk's antennas only at the start of each round, its route check asks only that each trunk net has some wire, and its trunk count is printed but not enforced.
+     - medium
+     - Kept while the trunk-first route is a trial. The sign-off command's antenna, routing and LVS checks judge the final database, and the rule report counts the trunk.
+     - Sign-off command and rule report of signoff-13.
+   * - 39
+     - Clock nets stay held while ``repair_antennas`` runs, and it stops the pass on a held net (ODB-0373, seen in an earlier ECO trial). The leaf split reroutes long ring clock leaves inside the pass, which makes this likelier.
+     - high
+     - Fixed at commit 551c2ca: the clock nets are opened around each ``repair_antennas``.
+     - ECO logs of signoff-13.
+   * - 40
+     - The flow now counts fanout without antenna diodes, as the sign-off command does, while Liberty counts a diode as one load and ``repair_design`` still does. Diodes are never removed, so they accumulate (452 in signoff-10 against 305 in signoff-8), and a Liberty-based check at chip level flags nets that sign-off passes.
+     - low
+     - Kept: the sign-off command's electrical check notes that antenna diodes count as capacitance and not as fanout. The integration notes say so.
+     - Sign-off ``electrical``.
+   * - 41
+     - The ECO comment gave GRT-0304 as the cause of RSZ-0074 in signoff-9's fourth pass, but the error came on another net, after the shift-mode repair, and the repair after a caught error is left unfinished.
+     - low
+     - The comment now says that the cause is not known. The pass's extraction and the later passes or sign-off judge what the repair left.
+     - Extraction summary of each pass.
+   * - 42
+     - Run route-5's record labelled final wire lengths and via counts as those of the first route.
+     - low
+     - Fixed in the record.
+     - Router logs of route-5 and signoff-9.
+   * - 43
+     - No ECO pass had run on a trunk-first block, and a trunk net whose pins change in a pass gets new guides down to Metal1 in the incremental global route, so it loses its Metal4 floor.
+     - medium
+     - Open. Signoff-13 measures it; routing changed trunk nets alone in the ECO is the next step.
+     - Rule report of signoff-13.
+   * - 44
+     - The trunk-first route moves trunk cells off the Metal4 straps after the trim, and the legalizer displaced other cells by up to 28.4 um, while skew is measured only after the route.
+     - low
+     - Kept for the trial.
+     - Clock script of signoff-13.
+   * - 45
+     - The leaf split applies to every clock, so a later ``core_clk`` leaf over 600 um would get a buffer stage with only a log line to show it.
+     - low
+     - Kept. Every split is printed with its net, and the clock script measures the result.
+     - Clock script.
+   * - 46
+     - The route mode is not part of the routed stage's state, so a default build after a ``TRUNK_FIRST=1`` build keeps the trunk-first ``8_route.odb``.
+     - low
+     - Open. The README says so.
+     - None.
+   * - 47
+     - After a failed build, ``full_signoff.sh`` overwrote the command's "not run, the build failed" with "no verdict line".
+     - low
+     - Fixed: the verdict is read only when the command ran.
+     - None; the summary line only.

@@ -323,10 +323,10 @@ set thin [hold_endpoints [expr {$input eq "8_route" ? 0.0 : ""}] $hold_floor]
 progress "[pad_hold_endpoints $thin ${output}_floor] delay cells on [llength $thin] endpoints under the hold floor"
 
 # Repair slew, capacitance and fanout
-# In signoff-9's fourth pass, repair_design stopped the pass on RSZ-0074: after the hold repair, the
-# global route of one net no longer reached one of its pins (GRT-0304). That error alone is reported and
-# the pass goes on, since the pass's extraction counts the limits again and a later pass or sign-off
-# sees any net left over a limit. Any other error stops the pass.
+# In signoff-9's fourth pass, repair_design after the shift-mode repair stopped the pass on RSZ-0074,
+# a global route that reached 7 of a net's 8 pins, for a cause not found. That error alone is reported
+# and the pass goes on without the rest of that repair, since the pass's extraction counts the limits
+# again and a later pass or sign-off sees any net left over a limit. Any other error stops the pass.
 proc repair_limits_by_design {} {
     if {[catch {repair_design -slew_margin 10 -cap_margin 10} message options]} {
         if {![string match "*RSZ-0074*" $message]} { return -options $options $message }

@@ -1,47 +1,63 @@
 # Placed cells by class
-# Reads CLASS_DB and prints one line for each class. Filler and decap cells are counted apart.
+# Reads CLASS_DB (a database of the flow) and counts its placed cells by class, fillers and SRAMs
+# apart. The classes are taken in this order: antenna diodes (sg13g2_antennanp), clock gates (*lgcp*),
+# scan flops, tie cells, clock buffers (buffers, inverters and delay cells on the clock network, traced
+# from the clock ports through them and through the gates), hold delay cells (other sg13g2_dlygate*),
+# buffers (other sg13g2_buf_*) and logic (the rest).
+# Usage: CLASS_DB=build/flow/9_final.odb openroad -no_init -exit scripts/cell_classes.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_db $::env(CLASS_DB)
-source flow/fanout_tree.tcl
 set block [ord::get_db_block]
-
-# Mark the cells of the clock network
+set nets {}
+foreach port {core_clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "cell classes: no port $port" }
+    lappend nets [$bterm getNet]
+}
+set seen {}
 set clock_cells {}
-foreach net [clock_network_nets] {
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { dict set clock_cells [$iterm getInst] 1 }
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master]} continue
+        if {![string match *lgcp* $master]} { dict set clock_cells $inst 1 }
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+        }
     }
 }
-
-# Count by master
-set classes {sram 0 logic 0 flop 0 clock_gate 0 tie 0 buffer 0 hold_delay 0 clock_buffer 0 antenna 0 filler 0}
+set counts [dict create logic 0 flops 0 gates 0 tie 0 buffers 0 hold 0 clock 0 antenna 0]
+set fillers 0
+set srams 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
-        set class sram
-    } elseif {[regexp {^sg13g2_(fill|decap)} $master]} {
-        set class filler
-    } elseif {$master eq "sg13g2_antennanp"} {
-        set class antenna
-    } elseif {[regexp {^sg13g2_tie(hi|lo)$} $master]} {
-        set class tie
-    } elseif {[regexp {lgcp} $master]} {
-        set class clock_gate
-    } elseif {[regexp {^sg13g2_s?(df|dl[hl])} $master]} {
-        set class flop
+    if {[[$inst getMaster] isBlock]} { incr srams; continue }
+    if {[string match sg13g2_fill_* $master]} { incr fillers; continue }
+    if {$master eq "sg13g2_antennanp"} {
+        dict incr counts antenna
+    } elseif {[string match *lgcp* $master]} {
+        dict incr counts gates
+    } elseif {[regexp {^sg13g2_s?dfrbp} $master]} {
+        dict incr counts flops
+    } elseif {[string match sg13g2_tie* $master]} {
+        dict incr counts tie
     } elseif {[dict exists $clock_cells $inst]} {
-        set class clock_buffer
-    } elseif {[regexp {^sg13g2_dlygate} $master]} {
-        set class hold_delay
-    } elseif {[regexp {^sg13g2_buf_} $master]} {
-        set class buffer
+        dict incr counts clock
+    } elseif {[string match sg13g2_dlygate* $master]} {
+        dict incr counts hold
+    } elseif {[string match sg13g2_buf_* $master]} {
+        dict incr counts buffers
     } else {
-        set class logic
+        dict incr counts logic
     }
-    dict incr classes $class
 }
-set placed 0
-dict for {class count} $classes {
-    if {$class ne "filler"} { incr placed $count }
-    puts [format "cell classes: %-13s %7d" $class $count]
-}
-puts [format "cell classes: %-13s %7d" placed $placed]
+set placed [tcl::mathop::+ {*}[dict values $counts]]
+puts "cell classes: $::env(CLASS_DB)"
+dict for {class count} $counts { puts [format "cell classes: %-8s %6d" $class $count] }
+puts [format "cell classes: placed   %6d (%d SRAMs and %d fillers apart)" $placed $srams $fillers]

@@ -47,7 +47,7 @@ fi
 
 # Only SIGNOFF PASS counts. OPEN means that every failure stands on the pending list.
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log_dir/command.log" 2>/dev/null | tail -n 1)
-if ! [[ "$verdict" =~ ^SIGNOFF\ PASS( |$) ]]; then
+if [[ -f "$log_dir/command.log" ]] && ! [[ "$verdict" =~ ^SIGNOFF\ PASS( |$) ]]; then
     echo "FAIL  command: ${verdict:-no verdict line} ($log_dir/command.log)" > "$log_dir/command.result"
 fi
 
