@@ -173,8 +173,7 @@ check-back-end-faults: $(FLOW_DIR)/9_final.odb $(VIEWS_DIR)/rxfec_slow.spef $(FL
 # Picture of the routed block
 routed-image: runs/rxfec_routed.png
 
-# The committed picture is drawn by these commands from the second ECO pass database of signoff-9
-# (IMAGE_DB=8_eco_2.odb), since that run had not finished when it was committed.
+# The committed picture is drawn by this rule from the final database of signoff-12.
 runs/rxfec_routed.png: $(FLOW_DIR)/9_final.odb scripts/routed_image.tcl scripts/layout_image.py
 	$(call back_end_run,IMAGE_DB=$< IMAGE_SHAPES=$(FLOW_DIR)/9_final.shapes $(BACK_END_OPENROAD) scripts/routed_image.tcl,routed_image)
 	python3 scripts/layout_image.py $(FLOW_DIR)/9_final.shapes $@

@@ -404,10 +404,37 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - 0 router violations, 0 antenna violations
      - skew 0.393 ns and insertion 2.637 ns extracted after the second ECO pass (0.271 and 1.238 ns fast); 1,447 trunk shapes; 47,722 cells without fillers
+   * - signoff-10
+     - 33d9202
+     - make signoff in a clean clone, stages to 8_route from signoff-9; ECO passes that count fanout as sign-off does; the command stopped during DRC after its clocks check failed
+     - +0.180 (flow's extraction)
+     - 0.00
+     - +0.021 (flow's extraction)
+     - 0
+     - 0 router violations; LVS clean; DRC not run to the end
+     - skew 0.394 ns, insertion 2.639 ns; clock slew 279.19 ps on a ring clock register (150 ps); 1,447 trunk shapes; 47,720 placed cells
+   * - route-5
+     - 2a0ea89 and trials
+     - clock trunk routed alone first, the rest in a new session (trial, ``TRUNK_FIRST=1``); the special-wiring variants crashed or stopped
+     -
+     -
+     -
+     -
+     - 0 router violations, 0 antenna violations
+     - 0 trunk shapes on the routed block, against 1,451 in signoff-9
+   * - signoff-12
+     - 35e20ae
+     - make signoff in a clean clone, stages to 8_route from signoff-9; ring clock leaves split in the ECO; the command stopped during DRC after four checks failed
+     - +0.133 (flow's extraction)
+     - 0.00
+     - +0.021 (flow's extraction)
+     - 0
+     - 0 router violations; one net without wire (routing, LVS and parasitics checks fail)
+     - skew 0.394 ns, insertion 2.639 ns; clock slew 219.84 ps on one core_clk register; 1,445 trunk shapes
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
-The signoff rows take every figure from the sign-off command on the extracted block, except signoff-9's, which come from the flow's extraction of its second ECO pass, since the command had not run on it. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's and eco-3's from the flow's own extraction of their results. The clock-3 trials' figures are on global-route parasitics at the end of the stage, from the stage's own line and the clock script, except where the row says otherwise. The clock-4 trials' figures come from the balancing and trim lines of their stage logs, and clock-4g's from its stage report and the clock script.
+The signoff rows take every figure from the sign-off command on the extracted block, except signoff-9's, which come from the flow's extraction of its second ECO pass, since the command had not run on it, and the timing figures of signoff-10 and signoff-12, which come from the flow's extraction of the final database, since their commands were stopped before a verdict. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's and eco-3's from the flow's own extraction of their results. The clock-3 trials' figures are on global-route parasitics at the end of the stage, from the stage's own line and the clock script, except where the row says otherwise. The clock-4 trials' figures come from the balancing and trim lines of their stage logs, and clock-4g's from its stage report and the clock script.
 
 The overflow figures come from a global route of the placed database with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. DRC counts start with detailed routing.
 

@@ -4,7 +4,7 @@ Almandine-RXFEC is the receive FEC path of a G.hn powerline modem: a max-log dem
 
 ![Routed rxfec](runs/rxfec_routed.png)
 
-The picture shows the routed database of run signoff-9 (commit 523d867) after its second ECO pass, with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank, and the channel between the middle row's east memory and the input row's east memory is left empty for the clock tree.
+The picture shows the final database of run signoff-12 (commit 35e20ae), with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank, and the channel between the middle row's east memory and the input row's east memory is left empty for the clock tree.
 
 ## Targets and results
 
@@ -19,31 +19,33 @@ The picture shows the routed database of run signoff-9 (commit 523d867) after it
 | Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database | [signoff-8](runs/signoff-8.rst) |
 | Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-8](runs/signoff-8.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-8](runs/signoff-8.rst) |
-| Clock slew | 150 ps | 79.1 ps on the worst register clock pin | [signoff-8](runs/signoff-8.rst) |
+| Clock slew | 150 ps | 79.1 ps on the worst register clock pin in release 1.1; with the hand-built tree, 279.19 ps in signoff-10 and 219.84 ps in signoff-12 (fail, fixed in the flow since, not yet judged) | [signoff-8](runs/signoff-8.rst), [signoff-10](runs/signoff-10.rst), [signoff-12](runs/signoff-12.rst) |
 | Slew, capacitance and fanout | the kit's limits | no pin over at any corner | [signoff-8](runs/signoff-8.rst) |
 | Antenna ratios | the kit's rules | no net over | [signoff-8](runs/signoff-8.rst) |
-| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns (aims 2.8 ns and 0.5 ns) | 2.505 ns and 0.855 ns in release 1.1 (skew fails); with the hand-built tree in the flow, 2.637 ns and 0.393 ns at the slow corner, 1.238 ns and 0.271 ns at the fast one, after the second of four ECO passes of signoff-9 (meets, unfinished run) | [signoff-8](runs/signoff-8.rst), [signoff-9](runs/signoff-9.rst), [clock-4](runs/clock-4.rst) |
+| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns (aims 2.8 ns and 0.5 ns) | 2.505 ns and 0.855 ns in release 1.1 (skew fails); with the hand-built tree, 2.639 ns and 0.394 ns on the final databases of signoff-10 and signoff-12 (meets; neither run has a verdict) | [signoff-8](runs/signoff-8.rst), [signoff-10](runs/signoff-10.rst), [signoff-12](runs/signoff-12.rst) |
 | Static IR drop | 3% per rail | 0.26% on the worst rail (VSS; VDD 0.22%), fed over the block's TopMetal1 pins | [signoff-8](runs/signoff-8.rst) |
 | Power on the workload | reported | 94.9 mW at the typical corner (clock 18.0 mW, SRAMs 37.6 mW) | [signoff-8](runs/signoff-8.rst) |
-| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin in release 1.1 (fails), 0 padding, 0 reserved-track shapes; 1,447 trunk shapes after the second ECO pass of signoff-9 (fails), 0 padding, 0 reserved-track shapes | [signoff-8](runs/signoff-8.rst), [signoff-9](runs/signoff-9.rst) |
+| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin in release 1.1 (fails), 0 padding, 0 reserved-track shapes; 1,445 in signoff-12 (fails); 0 on the routed block of the trunk-first route, route-5 (trial, before the ECO passes) | [signoff-8](runs/signoff-8.rst), [signoff-12](runs/signoff-12.rst), [route-5](runs/route-5.rst) |
 | DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean | [signoff-8](runs/signoff-8.rst) |
 
-The figures come from one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), the build of release 1.1, where the sign-off command's verdict was SIGNOFF PASS. The clock and rule-report rows also give run signoff-9, the first `make signoff` of the flow with the hand-built clock tree (commit 523d867), which had not finished when these notes were written (see Release).
+The figures come from one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), the build of release 1.1, where the sign-off command's verdict was SIGNOFF PASS. The clock, clock-slew and rule-report rows also give runs signoff-10 and signoff-12, `make signoff` runs of the flow with the hand-built clock tree whose sign-off commands were stopped without a verdict once they had failed, and the trial route-5 (see Release).
 
 ## Status
 
-Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (34 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) is signed off by the sign-off command.
+Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (47 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) is signed off by the sign-off command.
 
-Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to clock-4). Placement keeps the channel between `cm0` and `cm2` empty, the output unit's column gate drives one buffer for each zone of its registers, and far leaf buffers move to their sinks. The trim on global-route parasitics runs in a step of its own, which keeps EST-0104 out of the repairs. In signoff-9 the routed block, before the ECO passes, reached 0.394 ns of skew and 2.632 ns of insertion delay over every `core_clk` sink, against 0.855 ns and 2.505 ns in release 1.1. After the second ECO pass the figures were 0.393 ns and 2.637 ns at the slow corner and 0.271 ns and 1.238 ns at the fast one, both within the aims of 0.5 ns and 2.8 ns. The run had not finished its ECO passes when these notes were written, so the sign-off command has not yet judged this flow.
+Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to clock-4). Placement keeps the channel between `cm0` and `cm2` empty, the output unit's column gate drives one buffer for each zone of its registers, and far leaf buffers move to their sinks. On the final databases of signoff-10 and signoff-12 the clock script read 0.394 ns of skew and 2.639 ns of insertion delay over every `core_clk` sink, against 0.855 ns and 2.505 ns in release 1.1, within the aims of 0.5 ns and 2.8 ns. Neither run has a verdict. The sign-off command failed both on clock slew at the typical corner, first on ring clock registers behind a leaf buffer set halfway between register groups 843 um apart, then on a `core_clk` register hung alone on a tree net of six buffers. The ECO passes now split clock leaves that span more than 600 um and move registers off nets that also drive clock cells. In signoff-12 one net made by that split got no wire, which the routing, LVS and parasitics checks caught. Each ECO pass now guides and routes any net left without wire and stops if one stays open. The ECO passes also count fanout as the sign-off command does, without antenna diodes, which ends the idle antenna rounds of signoff-9.
 
-The bench now bounds the carrier stalls of every code by the writer's rate that the model tables, so its pending row is gone. Review findings 22 and 23 no longer apply, since the clock-leaf step is gone with the tree builder's upper tree. Findings 24 and 25 are fixed in the ECO's limit repair and await a finished run. Findings 27 to 34 came from a reading of the tree's entry into the flow; the fault in 27, far leaf buffers, is fixed, and the others are settled in the review table.
+The clock trunk can now be routed alone first (`make TRUNK_FIRST=1`, run route-5): the trunk's 648 nets are routed on Metal4 and Metal5 in a session of their own, their guides are cleared, and the rest is routed in a new session, which leaves a net without guides as it is. The routed block had 0 trunk shapes below Metal4, 0 router violations and 0 antenna violations, against 1,451 trunk shapes in signoff-9. Holding the trunk as special wiring instead crashed the router, and routing the rest in the same session made no progress. Run signoff-13 takes that routed block through the ECO passes and the sign-off command. It was in its third ECO pass when these notes were written. After its second pass the trunk nets counted 68 shapes below Metal4, on trunk nets whose pins had changed, and setup missed by 0.134 ns on the flow's extraction, which the remaining passes repair.
+
+The bench bounds the carrier stalls of every code by the writer's rate that the model tables. Findings 35 to 47 of the review table came from a reading of the trunk-first route, the leaf split and the ECO changes by a reader who had no part in them, and each is fixed or kept there with its reason.
 
 The detailed router does not repeat its ECO route at a pinned thread count, even with the machine idle, although its input is bit-identical (run repeat-1). A rebuild at the same commit can therefore give other routed figures, and these notes quote each named run's own figures.
 
 Open:
 
-- The rule report's clock trunk count. The hand-built tree has 648 trunk nets against 370, and signoff-9's routed block counts 1,451 trunk shapes below Metal4. Routing the trunk alone first gave 0 trunk shapes and 0 violations, but the route of the other nets around it did not finish in 2,651 s (run route-3). Rerouting only the trunk nets on the routed block gave 0 trunk shapes with 563 router violations left (run route-4). `signoff/pending` holds the item.
-- The ECO passes' hold padding. In signoff-9 one SRAM data input kept -0.003 ns of fast hold through the ECO passes while the resizer reported it repaired. The landing commit pads such endpoints in every pass after the first, which no run has yet built.
+- The rule report's clock trunk count. The flow's default route still gives about 1,450 trunk shapes below Metal4 (1,445 in signoff-12). The trunk-first route gives 0 before the ECO passes, but an ECO pass routes a trunk net whose pins change without the layer floor, and a net that loses its registers to the new step becomes a trunk net with the wires of a leaf. `signoff/pending` holds the item. `TRUNK_FIRST` is not yet the default, and the routed stage does not record which route made it, so change the setting only with a clean `build/flow` from `7_groute` on.
+- The clock slew fixes, the wire check of the ECO passes and the trunk-first route have not yet been judged by the sign-off command together (run signoff-13).
 
 A stricter form of the kit's antenna deck, which gives no credit for a diode on the net, run outside the flow on the GDS of signoff-7 and signoff-8, marks two gates at ratios of 200.5 to 201.4 against its 200: one inside the posterior memory `pm2` and the input of one output buffer. The sign-off command's antenna check and the kit's deck as it stands pass both. They are not repaired.
 
@@ -51,7 +53,7 @@ A stricter form of the kit's antenna deck, which gives no credit for a diode on 
 
 The landed repository carries no tags, so each release is named by its commits.
 
-Release 1.2 has not been made. Run signoff-9, the first `make signoff` of the flow with the hand-built clock tree (commit 523d867), was in its fourth ECO pass when these notes were written, so no verdict stands for it. Its clock figures meet both limits with margin (see Status), its trunk count does not, and one SRAM data input read -0.003 ns of fast hold after each ECO pass, which the landing commit addresses but no run has built. The next release needs a `make signoff` of the landing commit. Items that would stop `signoff run --release` today are the trunk count in `signoff/pending` and the hold miss above.
+Release 1.2 has not been made. No `make signoff` of the flow with the hand-built clock tree has yet reached SIGNOFF PASS: signoff-10 and signoff-12 failed on clock slew and signoff-12 also on one net without wire, and signoff-13, which carries the fixes for both and the trunk-first route, had not finished when these notes were written. Items that would stop `signoff run --release` today are the trunk count and two bench rows in `signoff/pending`.
 
 Release 1.1 is the landing commit 6b90e8a. It was built and judged by one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), and adds to that commit only the run's records, `runs/signoff.csv`, the picture drawn from the run, the documents, the figures of the pending rows and a comment in the build rules. The sign-off command's verdict was `SIGNOFF PASS rxfec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, so release 1.1 is signed off by the sign-off command. Two of the project's own targets stayed open in `signoff/pending`, the `core_clk` skew (0.855 ns) and the trunk wire below Metal4 (1,017 shapes), so `signoff run --release` was not run.
 
@@ -59,7 +61,7 @@ Release 1.0 was built and judged by one `make signoff` run in a clean clone of c
 
 ## Size
 
-The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-8 it holds 47,492 placed cells and 10 SRAMs: 25,496 logic cells, 9,031 scan flops, 38 clock gates, 3,301 tie cells, 6,144 buffers, 1,172 hold delay cells, 1,988 clock buffers, 312 antenna diodes. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation.
+The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-8 it holds 47,492 placed cells and 10 SRAMs, by a count whose script was not kept: 25,496 logic cells, 9,031 scan flops, 38 clock gates, 3,301 tie cells, 6,144 buffers, 1,172 hold delay cells, 1,988 clock buffers, 312 antenna diodes. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation. `scripts/cell_classes.tcl` counts a database by class. It gives signoff-8's final database 47,459 placed cells and signoff-10's 47,720, with 2,937 cells on the clock network and 452 antenna diodes (table in signoff-10).
 
 ## RTL freeze
 
@@ -83,7 +85,7 @@ The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It r
 | `make signoff` | rebuilds every stage from the checkout to the GDS and views, then runs `signoff run signoff/rxfec.toml --record`, the clock script, the rule report, the scan shift simulation, the four-state simulation, the floorplan check and the hand-off, and prints one line for each; it fails unless all pass and the verdict is SIGNOFF PASS |
 | `make bench` | the bench under `signoff` |
 | `make synth floorplan place` | synthesis, floorplan, placement, saving `build/flow/N_stage.odb` |
-| `make cts route eco final views` | clock tree, routing, the ECO passes, final database and GDS, views |
+| `make cts route eco final views` | clock tree, routing, the ECO passes, final database and GDS, views; with `TRUNK_FIRST=1` the clock trunk is routed alone first (a trial, see Status) |
 | `make handoff` | the hand-off folder `build/flow/handoff` with its manifest and read-back (see the integration notes) |
 | `make rules clock-report clock-report-fast` | the rule report and the clock script on the routed block, at the slow corner and at the fast one |
 | `make scan-sim`, `make four-state` | the scan shift and four-state simulations |
