@@ -19,3 +19,44 @@ ECO passes
    eco: design repair stopped on RSZ-0074, left to the extraction after the timing repairs (191 s)
 
 The first pass kept the trunk at 0 shapes. The second moved the registers of 11 nets that also drive clock cells behind buffers of their own. Three of the new nets got no global route, and the new step routed them. Those 11 nets then drive clock cells only, so they join the trunk (659 nets), and their wires, routed as leaves, bring the count to 393 shapes below Metal4. The 68 shapes counted on the 648 original trunk nets are on the three whose pins changed. The third pass met RSZ-0074 again, in the limit repair after the timing repairs, and went on as the flow now allows.
+
+The fourth pass saved its input unchanged:
+
+.. code-block:: text
+
+   8_eco_3 slow: setup wns 0.031 ns, tns 0.00 ns, 0 endpoints; hold wns 0.143 ns, tns 0.00 ns, 0 endpoints; over the limit: 0 slew, 0 capacitance, 0 fanout
+   8_eco_3 fast: setup wns 2.646 ns, tns 0.00 ns, 0 endpoints; hold wns 0.050 ns, tns 0.00 ns, 0 endpoints; over the limit: 0 slew, 0 capacitance, 0 fanout
+   9_final: slow setup wns 0.031 ns, tns 0.00 ns, slow hold wns 0.143 ns, fast hold wns 0.050 ns, 47734 cells
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-12 (default route)
+     - signoff-13 (trunk-first route)
+   * - ``core_clk`` skew, all sinks, slow corner (limit 0.6 ns)
+     - 0.394 ns
+     - 0.416 ns
+   * - ``core_clk`` insertion delay, slow corner (limit 3.0 ns)
+     - 2.639 ns
+     - 2.671 ns
+   * - the same at the fast corner
+     -
+     - 0.295 ns and 1.269 ns
+   * - trunk shapes below Metal4 outside pin access
+     - 1,445
+     - 393
+   * - setup and fast hold on the flow's extraction
+     - +0.133 ns, +0.021 ns
+     - +0.031 ns, +0.050 ns
+   * - clock slew, worst register pin, typical corner (limit 150 ps)
+     - 219.84 ps (fail)
+     - passes
+   * - placed cells, SRAMs and fillers apart
+     -
+     - 47,724 (2,951 on the clock network, 439 antenna diodes)
+
+The moved registers and the trunk cells moved off the straps cost 0.022 ns of skew and 0.032 ns of insertion delay. Scan flush, four-state, floorplan and the clock script passed, and the rule report failed on the trunk count alone (0 padding, 0 reserved-track and 0 keep-out shapes).
