@@ -431,10 +431,19 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - 0 router violations; one net without wire (routing, LVS and parasitics checks fail)
      - skew 0.394 ns, insertion 2.639 ns; clock slew 219.84 ps on one core_clk register; 1,445 trunk shapes
+   * - signoff-13
+     - 2a0ea89 to 2b5cfd9
+     - route-5's trunk-first routed block through four ECO passes and the sign-off command, the clone fast-forwarded during the run
+     - +0.031 (flow's extraction)
+     - 0.00
+     - +0.050 (flow's extraction)
+     - 0
+     - 0 router violations; routing and LVS checks pass
+     - skew 0.416 ns, insertion 2.671 ns; clocks check passes; 393 trunk shapes; 47,724 placed cells
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
-The signoff rows take every figure from the sign-off command on the extracted block, except signoff-9's, which come from the flow's extraction of its second ECO pass, since the command had not run on it, and the timing figures of signoff-10 and signoff-12, which come from the flow's extraction of the final database, since their commands were stopped before a verdict. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's and eco-3's from the flow's own extraction of their results. The clock-3 trials' figures are on global-route parasitics at the end of the stage, from the stage's own line and the clock script, except where the row says otherwise. The clock-4 trials' figures come from the balancing and trim lines of their stage logs, and clock-4g's from its stage report and the clock script.
+The signoff rows take every figure from the sign-off command on the extracted block, except signoff-9's, which come from the flow's extraction of its second ECO pass, since the command had not run on it, and the timing figures of signoff-10, signoff-12 and signoff-13, which come from the flow's extraction of the final database, since the first two commands were stopped before a verdict. clock-2's timing figures are from its global-route stage report, since the trial stopped after detailed routing, and eco-2's and eco-3's from the flow's own extraction of their results. The clock-3 trials' figures are on global-route parasitics at the end of the stage, from the stage's own line and the clock script, except where the row says otherwise. The clock-4 trials' figures come from the balancing and trim lines of their stage logs, and clock-4g's from its stage report and the clock script.
 
 The overflow figures come from a global route of the placed database with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. DRC counts start with detailed routing.
 

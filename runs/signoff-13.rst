@@ -60,3 +60,16 @@ Checks
      - 47,724 (2,951 on the clock network, 439 antenna diodes)
 
 The moved registers and the trunk cells moved off the straps cost 0.022 ns of skew and 0.032 ns of insertion delay. Scan flush, four-state, floorplan and the clock script passed, and the rule report failed on the trunk count alone (0 padding, 0 reserved-track and 0 keep-out shapes).
+
+Sign-off command
+----------------
+
+When these notes were committed the sign-off command had passed 27 checks, among them clocks (16 of 16), slack (36 of 36), electrical, parasitics, antenna, routing (6 of 6, no open net), IR and LVS (12 of 12), with rebuilt and frozen not applicable, and its DRC had been running for about 70 minutes. Its verdict and DRC result are not part of this record.
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 460 s
+   PASS  routing      6 of 6 items passed, 934 s
+   PASS  lvs          12 of 12 items passed, 1689 s
+
+What was not run, or not finished: the command's DRC and verdict, and a build of one commit from a clean checkout.
