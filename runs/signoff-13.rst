@@ -64,12 +64,16 @@ The moved registers and the trunk cells moved off the straps cost 0.022 ns of sk
 Sign-off command
 ----------------
 
-When these notes were committed the sign-off command had passed 27 checks, among them clocks (16 of 16), slack (36 of 36), electrical, parasitics, antenna, routing (6 of 6, no open net), IR and LVS (12 of 12), with rebuilt and frozen not applicable, and its DRC had been running for about 70 minutes. Its verdict and DRC result are not part of this record.
+The command's verdict on the final database was SIGNOFF PASS, after 6,098 s, with DRC clean on the kit's rules (density not checked):
 
 .. code-block:: text
 
    PASS  clocks       16 of 16 items passed, 460 s
    PASS  routing      6 of 6 items passed, 934 s
    PASS  lvs          12 of 12 items passed, 1689 s
+   PASS  drc          3 of 3 items passed, 6087 s
+   SIGNOFF PASS rxfec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-What was not run, or not finished: the command's DRC and verdict, and a build of one commit from a clean checkout.
+``make signoff`` still ended with an error, because the rule report failed on the trunk count. Its summary named commit 2b5cfd9 with the tree modified, which is ``runs/signoff.csv`` as the command's ``--record`` rewrote it. The run is not a release: its ECO passes ran two versions of ``flow/eco.tcl``, and no single commit from a clean checkout built it.
+
+What was not run: a build of one commit from a clean checkout.
