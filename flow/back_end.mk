@@ -34,16 +34,24 @@ $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute_trim.odb flow/route_global.tcl fl
 	$(call back_end_run,$(BACK_END_OPENROAD) flow/route_global.tcl,7_groute)
 
 # Detailed route
-# TRUNK_FIRST=1 routes the clock trunk alone first, in a session of its own (trial route-5).
-TRUNK_FIRST ?= 0
+# By default the clock trunk is routed alone first, in a session of its own, and the rest in the next
+# (run route-5). TRUNK_FIRST=0 routes every net in one session, which left about 1,450 trunk shapes
+# below Metal4 (signoff-12). The setting is kept in route_mode.txt, which is rewritten only when it
+# changes, so a build with the other setting routes again from 7_groute.
+TRUNK_FIRST ?= 1
+ifneq ($(words $(filter 0 1,$(TRUNK_FIRST))) $(words $(TRUNK_FIRST)),1 1)
+$(error TRUNK_FIRST must be 0 or 1)
+endif
+ROUTE_MODE := $(FLOW_DIR)/route_mode.txt
+$(shell mkdir -p $(FLOW_DIR) && echo "TRUNK_FIRST=$(TRUNK_FIRST)" | cmp -s - $(ROUTE_MODE) || echo "TRUNK_FIRST=$(TRUNK_FIRST)" > $(ROUTE_MODE))
 ifeq ($(TRUNK_FIRST),1)
-$(FLOW_DIR)/8_route_trunk.odb: $(FLOW_DIR)/7_groute.odb flow/route_detail.tcl flow/route_trunk.tcl flow/trunk_count.tcl
+$(FLOW_DIR)/8_route_trunk.odb: $(FLOW_DIR)/7_groute.odb $(ROUTE_MODE) flow/route_detail.tcl flow/route_trunk.tcl flow/trunk_count.tcl
 	$(call back_end_run,ROUTE_STEP=trunk $(BACK_END_OPENROAD) flow/route_detail.tcl,8_route_trunk)
 
-$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route_trunk.odb flow/route_detail.tcl flow/route_trunk.tcl flow/trunk_count.tcl
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route_trunk.odb $(ROUTE_MODE) flow/route_detail.tcl flow/route_trunk.tcl flow/trunk_count.tcl
 	$(call back_end_run,ROUTE_STEP=rest $(BACK_END_OPENROAD) flow/route_detail.tcl,8_route)
 else
-$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_groute.odb flow/route_detail.tcl flow/route_trunk.tcl flow/trunk_count.tcl
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_groute.odb $(ROUTE_MODE) flow/route_detail.tcl flow/route_trunk.tcl flow/trunk_count.tcl
 	$(call back_end_run,ROUTE_STEP=all $(BACK_END_OPENROAD) flow/route_detail.tcl,8_route)
 endif
 

@@ -24,6 +24,7 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
     set seen {}
     set leaves {}
     set mixed {}
+    set cell_count {}
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -47,6 +48,7 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
                 if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
             }
         }
+        dict set cell_count $net $cells
         if {$cells >= 2 && [llength $registers]} {
             dict set mixed $net $registers
         } elseif {[llength $sinks]} {
@@ -103,6 +105,10 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
         }
 
         # Keep the group nearest the driver, buffer the others
+        # A net left with two or more new buffers and registers would drive clock cells and registers
+        # again: run signoff-13's second ECO pass found the first pass's split ring_clk leaf so. Its
+        # nearest group then moves as well.
+        if {!$is_mixed && [dict get $cell_count $net] + [llength $groups] - 1 >= 2} { set is_mixed 1 }
         lassign [pin_location $driver] dx dy
         set nearest ""
         set best ""

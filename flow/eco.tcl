@@ -211,6 +211,22 @@ proc clear_changed_wires {before} {
     progress "[dict size $changed] cells changed, wires of $cleared nets cleared ($clock_cleared clock nets)"
 }
 
+# Keep the trunk's wires
+# The detailed router leaves the wire of a net without guides as it is (flow/route_trunk.tcl). In
+# signoff-13 the ECO's detailed routes rerouted three trunk nets whose pins had not changed, and 68 of
+# their shapes fell below Metal4. Before each detailed route the guides of every trunk net that still
+# has its wire are cleared, so the router routes around the trunk. A trunk net whose pins changed has
+# lost its wire and is routed on its guides.
+proc keep_trunk_wires {} {
+    set kept 0
+    foreach net $::trunk_nets {
+        if {[$net getWire] eq "NULL"} continue
+        $net clearGuides
+        incr kept
+    }
+    progress "guides of $kept of [llength $::trunk_nets] trunk nets cleared, their wires kept"
+}
+
 set before [record_layout]
 
 # Start the incremental route
@@ -389,6 +405,7 @@ clear_changed_wires $before
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $flow_dir/reports/${output}_congestion.rpt -verbose
 progress "global route done"
+keep_trunk_wires
 detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
 progress "detailed route done"
 
@@ -420,6 +437,7 @@ for {set round 1} {($violations || $over) && $round <= 3} {incr round} {
     place_new_cells $before
     clear_changed_wires $before
     global_route -end_incremental -verbose
+    keep_trunk_wires
     detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
     set violations [check_antennas -report_file $flow_dir/reports/${output}_antenna.rpt]
     if {![string is integer -strict $violations]} { error "check_antennas gave no count" }

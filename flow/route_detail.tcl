@@ -7,9 +7,9 @@ set ::clock_tree_built 1
 source flow/route_trunk.tcl
 
 # Pick the step
-# By default (ROUTE_STEP=all) one session routes every net from 7_groute. With TRUNK_FIRST=1 the build
-# rules route the clock trunk alone first (ROUTE_STEP=trunk, 8_route_trunk) and the rest in a session of
-# its own (ROUTE_STEP=rest); that route is a trial (run route-5) and not yet the flow's default.
+# The build rules route the clock trunk alone first (ROUTE_STEP=trunk, 8_route_trunk) and the rest in a
+# session of its own (ROUTE_STEP=rest), as in run route-5. With TRUNK_FIRST=0 one session routes every
+# net from 7_groute (ROUTE_STEP=all).
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
 if {$step eq "trunk"} {
     load_stage 7_groute

@@ -43,6 +43,24 @@ if {[dict size $blocked] != $reserved || [dict size $keepout_layers] != 3 || $ha
     error "the floorplan's reserved-track or keep-out blockages are missing"
 }
 
+# Split spread clock leaves and take registers off the tree's nets
+# The tree stage and the trim can leave a clock net that drives both clock cells and registers, and the
+# sparse ring clock tree leaves leaves whose registers lie up to 1,480 um apart (signoff-10). Until
+# signoff-13 the ECO passes split them after the detailed route, and the 11 nets whose registers moved
+# then drove clock cells only. They had been routed as leaves, below Metal4, and so became trunk nets
+# with 325 shapes under the trunk rule. The split (flow/clock_leaf_split.tcl) now runs here, after the
+# last edit of the tree and before the route that puts the trunk on Metal4 and Metal5. The ECO passes
+# keep it for the leaves that their own edits may spread.
+if {$step ne "trim"} {
+    source flow/fanout_tree.tcl
+    source flow/clock_leaf_split.tcl
+    set split [split_spread_clock_leaves 600 150 clock_leaf_groute]
+    if {[llength $split]} {
+        detailed_placement
+        check_placement
+    }
+}
+
 # Route globally
 # Clock trunks stay on Metal4 and Metal5. Adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above
 # left 437 tiles of overflow after the tree, and 0.6, 0.45 and 0.1 still left 54 in the channels

@@ -1,4 +1,4 @@
-# Clock trunk route on Metal4 and Metal5 (TRUNK_FIRST=1, trial route-5)
+# Clock trunk route on Metal4 and Metal5 (the default route since run route-5)
 # The detailed router takes no layer range for single nets, so the trunk is routed alone first with
 # Metal4 as the lowest routing layer, in a session of its own, and its guides are then cleared. In the
 # next session every other net is routed, and the router leaves the wire of a net without guides as it
