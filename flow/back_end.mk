@@ -30,7 +30,8 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt $(FLOW_CO
 $(FLOW_DIR)/7_groute_trim.odb: $(FLOW_DIR)/6_cts.odb flow/route_global.tcl flow/clock_trim.tcl flow/fanout_tree.tcl
 	$(call back_end_run,GROUTE_STEP=trim $(BACK_END_OPENROAD) flow/route_global.tcl,7_groute_trim)
 
-$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute_trim.odb flow/route_global.tcl flow/hold_leftovers.tcl flow/trunk_guides.tcl
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute_trim.odb flow/route_global.tcl flow/hold_leftovers.tcl flow/trunk_guides.tcl \
+		flow/fanout_tree.tcl flow/clock_leaf_split.tcl
 	$(call back_end_run,$(BACK_END_OPENROAD) flow/route_global.tcl,7_groute)
 
 # Detailed route
@@ -43,7 +44,10 @@ ifneq ($(words $(filter 0 1,$(TRUNK_FIRST))) $(words $(TRUNK_FIRST)),1 1)
 $(error TRUNK_FIRST must be 0 or 1)
 endif
 ROUTE_MODE := $(FLOW_DIR)/route_mode.txt
-$(shell mkdir -p $(FLOW_DIR) && echo "TRUNK_FIRST=$(TRUNK_FIRST)" | cmp -s - $(ROUTE_MODE) || echo "TRUNK_FIRST=$(TRUNK_FIRST)" > $(ROUTE_MODE))
+$(ROUTE_MODE): FORCE
+	@mkdir -p $(@D)
+	@echo "TRUNK_FIRST=$(TRUNK_FIRST)" | cmp -s - $@ || echo "TRUNK_FIRST=$(TRUNK_FIRST)" > $@
+
 ifeq ($(TRUNK_FIRST),1)
 $(FLOW_DIR)/8_route_trunk.odb: $(FLOW_DIR)/7_groute.odb $(ROUTE_MODE) flow/route_detail.tcl flow/route_trunk.tcl flow/trunk_count.tcl
 	$(call back_end_run,ROUTE_STEP=trunk $(BACK_END_OPENROAD) flow/route_detail.tcl,8_route_trunk)

@@ -6,12 +6,11 @@
 #
 # A leaf net is a clock net that drives a register or SRAM clock pin. Where its sinks span more than
 # max_extent um in x or y, they are grouped so that each sink lies within group_reach um of another in
-# its group. The group nearest the driver stays on it; every other group gets an sg13g2_buf_8, the tree
-# builder's clustering buffer, at its centre, on a net of its own. Antenna diodes stay on the driver's
-# net, whose wire they protect. Registers on a net that also drives two or more clock cells all move
-# behind such buffers: in signoff-10 one register hung alone on a tree net of six buffers, across an
-# SRAM row on 1,548 um of wire, and read 191 ps of clock slew at the typical corner. A held net is opened for the edit and held again. Returns the new
-# buffers.
+# its group, and each group gets an sg13g2_buf_8, the tree builder's clustering buffer, at its centre, on
+# a net of its own. Antenna diodes stay on the driver's net, whose wire they protect. Registers on a net
+# that also drives two or more clock cells move behind such buffers too: in signoff-10 one register hung
+# alone on a tree net of six buffers, across an SRAM row on 1,548 um of wire, and read 191 ps of clock
+# slew at the typical corner. A held net is opened for the edit and held again. Returns the new buffers.
 proc split_spread_clock_leaves {max_extent group_reach prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +23,6 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
     set seen {}
     set leaves {}
     set mixed {}
-    set cell_count {}
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -48,7 +46,6 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
                 if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
             }
         }
-        dict set cell_count $net $cells
         if {$cells >= 2 && [llength $registers]} {
             dict set mixed $net $registers
         } elseif {[llength $sinks]} {
@@ -104,21 +101,11 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
             continue
         }
 
-        # Keep the group nearest the driver, buffer the others
-        # A net left with two or more new buffers and registers would drive clock cells and registers
-        # again: run signoff-13's second ECO pass found the first pass's split ring_clk leaf so. Its
-        # nearest group then moves as well.
-        if {!$is_mixed && [dict get $cell_count $net] + [llength $groups] - 1 >= 2} { set is_mixed 1 }
-        lassign [pin_location $driver] dx dy
-        set nearest ""
-        set best ""
+        # Buffer every group
+        # A leaf that kept the group nearest its driver would drive a buffer and registers, and its wire
+        # to that buffer would be trunk wire routed as a leaf. Kept so, signoff-13's split ring_clk leaf
+        # drove two buffers and registers, which its second ECO pass split again.
         foreach group $groups {
-            lassign [group_centre $group] gx gy
-            set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
-            if {$best eq "" || $distance < $best} { set best $distance; set nearest $group }
-        }
-        foreach group $groups {
-            if {!$is_mixed && $group eq $nearest} continue
             lassign [group_centre $group] gx gy
             set buffer [place_new_cell ${prefix}_buf_$index sg13g2_buf_8 $gx $gy]
             set child [odb::dbNet_create $block ${prefix}_net_$index]

@@ -213,18 +213,25 @@ proc clear_changed_wires {before} {
 
 # Keep the trunk's wires
 # The detailed router leaves the wire of a net without guides as it is (flow/route_trunk.tcl). In
-# signoff-13 the ECO's detailed routes rerouted three trunk nets whose pins had not changed, and 68 of
-# their shapes fell below Metal4. Before each detailed route the guides of every trunk net that still
-# has its wire are cleared, so the router routes around the trunk. A trunk net whose pins changed has
-# lost its wire and is routed on its guides.
+# signoff-13 the ECO's detailed routes gave new wires to three trunk nets whose pins had not changed,
+# and in the second pass they were left without wire and routed again on Metal1 to Metal3 (68 shapes
+# below Metal4). Before each detailed route the guides of every trunk net that has its wire are
+# cleared, so the router routes the other nets around the trunk. A trunk net whose pins changed has lost
+# its wire and is routed on its guides.
 proc keep_trunk_wires {} {
-    set kept 0
-    foreach net $::trunk_nets {
-        if {[$net getWire] eq "NULL"} continue
+    lassign [trace_clock_trunk] trunk
+    set cleared 0
+    set open 0
+    foreach net $trunk {
+        if {[$net getWire] eq "NULL"} {
+            incr open
+            continue
+        }
+        if {![llength [$net getGuides]]} continue
         $net clearGuides
-        incr kept
+        incr cleared
     }
-    progress "guides of $kept of [llength $::trunk_nets] trunk nets cleared, their wires kept"
+    progress "[llength $trunk] trunk nets: guides of $cleared wired ones cleared, $open without wire"
 }
 
 set before [record_layout]
@@ -447,6 +454,7 @@ for {set round 1} {($violations || $over) && $round <= 3} {incr round} {
 
 # Route nets left without wire
 source flow/unrouted.tcl
+keep_trunk_wires
 progress [route_unrouted_nets $flow_dir/reports/${output}_drc.rpt]
 
 # Count the router's violations

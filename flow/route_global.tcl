@@ -137,6 +137,25 @@ detailed_placement
 route_all
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
+# Repair the limits that the final route breaks
+# The route after the repairs can detour a net that they found within its limits. In a trial of the split
+# above, a nor2_1 then drove 0.33 pF at 4.2 ns of slew, and the stage ended 2.7 ns short on global-route
+# parasitics. One more design repair follows, and the block is routed again when it changes a cell.
+proc cell_masters {} {
+    return [lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }]
+}
+estimate_parasitics -global_routing
+set masters [cell_masters]
+repair_design
+if {[cell_masters] ne $masters} {
+    detailed_placement
+    route_all
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    puts "global route: routed again after the last design repair"
+} else {
+    puts "global route: the last design repair changed no cell"
+}
+
 # Connect the supplies of new cells
 global_connect
 save_stage 7_groute
