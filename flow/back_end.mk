@@ -30,9 +30,12 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/padding.txt $(FLOW_CO
 $(FLOW_DIR)/7_groute_trim.odb: $(FLOW_DIR)/6_cts.odb flow/route_global.tcl flow/clock_trim.tcl flow/fanout_tree.tcl
 	$(call back_end_run,GROUTE_STEP=trim $(BACK_END_OPENROAD) flow/route_global.tcl,7_groute_trim)
 
-$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute_trim.odb flow/route_global.tcl flow/hold_leftovers.tcl flow/trunk_guides.tcl \
+$(FLOW_DIR)/7_groute_repair.odb: $(FLOW_DIR)/7_groute_trim.odb flow/route_global.tcl flow/hold_leftovers.tcl \
 		flow/fanout_tree.tcl flow/clock_leaf_split.tcl
-	$(call back_end_run,$(BACK_END_OPENROAD) flow/route_global.tcl,7_groute)
+	$(call back_end_run,GROUTE_STEP=repair $(BACK_END_OPENROAD) flow/route_global.tcl,7_groute_repair)
+
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/7_groute_repair.odb flow/route_global.tcl flow/trunk_guides.tcl
+	$(call back_end_run,GROUTE_STEP=limits $(BACK_END_OPENROAD) flow/route_global.tcl,7_groute)
 
 # Detailed route
 # By default the clock trunk is routed alone first, in a session of its own, and the rest in the next

@@ -5,14 +5,17 @@ set threads [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREA
 set_thread_count $threads
 set ::clock_tree_built 1
 
-# Run the trim step or the repair step
+# Run the trim, repair or limit step
 # The trim step routes the tree stage's block, trims the clock tree on global-route parasitics and
 # saves 7_groute_trim. The repair step starts a new session from there, because the repairs stopped
 # with EST-0104 (inconsistent parasitics state) in the session that had trimmed, with incremental and
-# with full routes after the trim alike (runs clock-3e and clock-4b).
-set step [expr {[info exists ::env(GROUTE_STEP)] ? $::env(GROUTE_STEP) : "repair"}]
-load_stage [expr {$step eq "trim" ? "6_cts" : "7_groute_trim"}]
-
+# with full routes after the trim alike (runs clock-3e and clock-4b). For the same reason the limit
+# step, which repairs what the route after the repairs breaks, runs in a session of its own and saves
+# 7_groute.
+set step [expr {[info exists ::env(GROUTE_STEP)] ? $::env(GROUTE_STEP) : ""}]
+set inputs {trim 6_cts repair 7_groute_trim limits 7_groute_repair}
+if {![dict exists $inputs $step]} { error "GROUTE_STEP must be trim, repair or limits" }
+load_stage [dict get $inputs $step]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -masters [padded_masters] -left 1 -right 1
@@ -51,7 +54,7 @@ if {[dict size $blocked] != $reserved || [dict size $keepout_layers] != 3 || $ha
 # with 325 shapes under the trunk rule. The split (flow/clock_leaf_split.tcl) now runs here, after the
 # last edit of the tree and before the route that puts the trunk on Metal4 and Metal5. The ECO passes
 # keep it for the leaves that their own edits may spread.
-if {$step ne "trim"} {
+if {$step eq "repair"} {
     source flow/fanout_tree.tcl
     source flow/clock_leaf_split.tcl
     set split [split_spread_clock_leaves 600 150 clock_leaf_groute]
@@ -120,27 +123,28 @@ if {$step eq "trim"} {
 # Repair slew and timing with global-route parasitics
 # Long nets such as the scan enable's fanout tree only show their real load here. The repairs run
 # outside incremental routing, which stopped with GRT-0232 once the hold buffers were in, and the
-# block is routed afresh after them. repair_design may change footprints here, because the scan-enable
-# buffers that break the slew limit can only grow.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-repair_design
-repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-source flow/hold_leftovers.tcl
-pad_hold_leftovers groute 1 -global_routing
-repair_shift_mode 0.05
-detailed_placement
+# limit step routes the block afresh after them. repair_design may change footprints here, because the
+# scan-enable buffers that break the slew limit can only grow.
+if {$step eq "repair"} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    repair_design
+    repair_timing -setup -match_cell_footprint -repair_tns 100 -skip_buffering
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+    source flow/hold_leftovers.tcl
+    pad_hold_leftovers groute 1 -global_routing
+    repair_shift_mode 0.05
+    detailed_placement
+    global_connect
+    save_stage 7_groute_repair
+    exit
+}
 
-# Route the repaired block
-route_all
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-
-# Repair the limits that the final route breaks
-# The route after the repairs can detour a net that they found within its limits. In a trial of the split
+# Repair the limits that the route after the repairs breaks
+# That route can detour a net that the repairs found within its limits. In a trial of the leaf split
 # above, a nor2_1 then drove 0.33 pF at 4.2 ns of slew, and the stage ended 2.7 ns short on global-route
-# parasitics. One more design repair follows, and the block is routed again when it changes a cell.
+# parasitics. The block is routed again when the design repair changes a cell.
 proc cell_masters {} {
     return [lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }]
 }
@@ -151,9 +155,9 @@ if {[cell_masters] ne $masters} {
     detailed_placement
     route_all
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    puts "global route: routed again after the last design repair"
+    puts "global route: routed again after the design repair"
 } else {
-    puts "global route: the last design repair changed no cell"
+    puts "global route: the design repair changed no cell"
 }
 
 # Connect the supplies of new cells
