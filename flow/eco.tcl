@@ -374,8 +374,14 @@ progress [format "setup repaired: slow setup wns %.3f ns, tns %.2f ns" \
     [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]]
 
 # Repair hold at both corners
-# SRAM inputs need up to 1.4 ns of hold at the slow corner, which delay cells give.
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+# SRAM inputs need up to 1.4 ns of hold at the slow corner, which delay cells give. In signoff-14's first
+# pass the resizer stopped on RSZ-3009, a buffer it could not insert because it found no loads on a
+# register's output net. That error alone ends the repair, and the leftover padding below takes the
+# endpoints that still miss.
+if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10} message options]} {
+    if {![string match "*RSZ-3009*" $message]} { return -options $options $message }
+    progress "hold repair stopped on RSZ-3009, its misses left to the leftover padding"
+}
 progress [format "hold repaired: slow hold wns %.3f ns, fast hold wns %.3f ns" \
     [sta::time_sta_ui [sta::worst_slack_scene slow min]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
 

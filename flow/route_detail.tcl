@@ -41,7 +41,27 @@ if {$step eq "trunk"} {
         global_connect
         set markers [route_trunk_alone $trunk $flow_dir/reports/8_route_trunk_drc.rpt]
     }
-    foreach net $trunk { $net clearGuides }
+    # Hand trunk nets with violations to the main route
+    # A trunk net whose global route left Metal4 and Metal5 cannot be routed on them within its guides.
+    # In signoff-14 clknet_3_3_0_ring_clk was guided round the west end of pm0 on Metal2 and Metal3, and
+    # its trunk wire crossed pm0 with 33 shorts to the SRAM's supply pins and obstructions, which the main
+    # route then kept. Such a net loses its wire and keeps its guides, so the main route routes it with
+    # the other nets, below Metal4 where its guides are.
+    set channel [open $flow_dir/reports/8_route_trunk_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set faulty {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] { dict set faulty $name 1 }
+    set handed {}
+    foreach net $trunk {
+        if {[dict exists $faulty [$net getName]]} {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            lappend handed [$net getName]
+        } else {
+            $net clearGuides
+        }
+    }
+    puts "route: [llength $handed] trunk nets with router violations handed to the main route: [join [lrange $handed 0 9] { }]"
     set count [count_trunk_shapes $trunk 2.0]
     puts "route: trunk alone, $markers router violations, [dict get $count shapes] trunk shapes below Metal4 outside pin access"
     save_stage 8_route_trunk
