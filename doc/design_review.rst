@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +225,8 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 43
      - No ECO pass had run on a trunk-first block, and a trunk net whose pins change in a pass gets new guides down to Metal1 in the incremental global route, so it loses its Metal4 floor.
      - medium
-     - Open. Signoff-13 measures it; routing changed trunk nets alone in the ECO is the next step.
-     - Rule report of signoff-13.
+     - Fixed in part at commit d9bc006. Signoff-13's 68 shapes were on three trunk nets whose pins had not changed: the ECO's detailed routes gave them new wires, and in the second pass they ended without wire and were guided on Metal1 to Metal3 (finding 49). Each ECO detailed route now runs with the guides of the wired trunk nets cleared, so the router leaves their wires as they are. A trunk net whose pins do change is still routed without the floor.
+     - Rule report of signoff-14.
    * - 44
      - The trunk-first route moves trunk cells off the Metal4 straps after the trim, and the legalizer displaced other cells by up to 28.4 um, while skew is measured only after the route.
      - low
@@ -240,10 +240,55 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 46
      - The route mode is not part of the routed stage's state, so a default build after a ``TRUNK_FIRST=1`` build keeps the trunk-first ``8_route.odb``.
      - low
-     - Open. The README says so.
-     - None.
+     - Fixed at commit d15e84f: the setting is written to ``build/flow/route_mode.txt`` only when it changes, and the routed stages depend on that file. The trunk-first route is the default.
+     - None; a make dry run with each setting.
    * - 47
      - After a failed build, ``full_signoff.sh`` overwrote the command's "not run, the build failed" with "no verdict line".
      - low
      - Fixed: the verdict is read only when the command ran.
      - None; the summary line only.
+   * - 48
+     - With the split at global route, the trial of commit d15e84f ended ``7_groute`` 2.655 ns short on global-route parasitics (TNS -200.23 ns). The route after the repairs detoured the net of a ``sg13g2_nor2_1`` to 0.332 pF and 4.25 ns of slew, which the repairs before it had not seen, and nothing after that route repaired it.
+     - high
+     - Fixed at commit b644fe3: a limit step in a session of its own routes afresh, runs ``repair_design`` and routes again when it changes a cell. In the same session as the repairs, that ``repair_design`` stopped with EST-0104.
+     - Trial of ``7_groute`` on signoff-13's ``7_groute_trim``, and signoff-14.
+   * - 49
+     - ``flow/unrouted.tcl`` guides a net without wire on Metal1 to Metal3 only. In signoff-13's second ECO pass three trunk nets were left without wire after the antenna round and were routed there, which gave the 68 shapes.
+     - medium
+     - Fixed in part at commit d9bc006: the trunk's guides are cleared before that route too, so the router leaves the trunk's wires alone. A trunk net that has lost its wire is still guided on Metal1 to Metal3, and each pass's trunk count and the rule report show it.
+     - Trunk count of each ECO pass in signoff-14.
+   * - 50
+     - The split kept the group nearest the driver on the leaf, so a split ring clock leaf drove one new buffer about 1,400 um away and three registers. The wire to that buffer is trunk wire, but the net counts as a leaf and is routed without the floor.
+     - medium
+     - Fixed at commit d9bc006: every group of a split leaf moves behind a buffer of its own, so the leaf drives buffers only and becomes a trunk net.
+     - Split log of the trial of ``7_groute``.
+   * - 51
+     - With the trunk's guides cleared, the router cannot move a trunk wire to clear a conflict with a new cell's wires, and the ECO prints its router violation count without stopping on it.
+     - medium
+     - Kept. The sign-off command's routing and DRC checks judge the final database. In the first ECO trial on route-5's block the pass's detailed route ended with 0 violations.
+     - ECO trial on route-5's block, sign-off DRC of signoff-14.
+   * - 52
+     - ``7_groute.odb`` did not depend on ``flow/clock_leaf_split.tcl`` and ``flow/fanout_tree.tcl``, which its step now reads.
+     - medium
+     - Fixed at commit d9bc006.
+     - None; the build rules.
+   * - 53
+     - The trunk-first route became the default while findings 38 and 44, kept for the trial, still stand, and a non-zero trunk count at ``8_route`` does not stop the build.
+     - medium
+     - Kept. The rule report in ``make signoff`` fails on any trunk shape, and the sign-off command's antenna, routing and LVS checks judge the final database.
+     - Rule report of signoff-14.
+   * - 54
+     - Antenna diodes that the trim step put on a leaf stay on it when its registers move, and the trunk route must reach them.
+     - low
+     - Kept. The diodes' Metal1 pins lie within the rule report's pin-access radius, and the trunk-first route of route-5 reached such pins without violations.
+     - Rule report and router violations of signoff-14.
+   * - 55
+     - The route mode file was written while make read its rules, so a dry run or another target with ``TRUNK_FIRST=0`` rewrote it and the next default build routed again.
+     - low
+     - Fixed at commit d9bc006: the file is a forced rule that rewrites it only when the setting changes, and only a build that needs the routed stages runs it.
+     - None; a scratch make test.
+   * - 56
+     - ``keep_trunk_wires`` counted trunk nets that had no guides as cleared, and it used the trunk traced at the start of the pass, which leaves out nets that become trunk nets during it.
+     - low
+     - Fixed at commit d9bc006: the trunk is traced again before each route, and only nets with guides are counted.
+     - ECO logs of signoff-14.

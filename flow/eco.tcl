@@ -378,8 +378,8 @@ progress [format "setup repaired: slow setup wns %.3f ns, tns %.2f ns" \
 # pass the resizer stopped on RSZ-3009, a buffer it could not insert because it found no loads on a
 # register's output net. That error alone ends the repair, and the leftover padding below takes the
 # endpoints that still miss.
-if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10} message options]} {
-    if {![string match "*RSZ-3009*" $message]} { return -options $options $message }
+if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10} message]} {
+    if {![string match "*RSZ-3009*" $message]} { error $message }
     progress "hold repair stopped on RSZ-3009, its misses left to the leftover padding"
 }
 progress [format "hold repaired: slow hold wns %.3f ns, fast hold wns %.3f ns" \

@@ -18,7 +18,7 @@ ECO passes
    eco: clock trunk of 8_eco_2: 659 nets, 393 shapes below Metal4 outside pin access (26 s)
    eco: design repair stopped on RSZ-0074, left to the extraction after the timing repairs (191 s)
 
-The first pass kept the trunk at 0 shapes. The second moved the registers of 11 nets that also drive clock cells behind buffers of their own. Three of the new nets got no global route, and the new step routed them. Those 11 nets then drive clock cells only, so they join the trunk (659 nets), and their wires, routed as leaves, bring the count to 393 shapes below Metal4. The 68 shapes counted on the 648 original trunk nets are on the three whose pins changed. The third pass met RSZ-0074 again, in the limit repair after the timing repairs, and went on as the flow now allows.
+The first pass kept the trunk at 0 shapes. The second moved the registers of 11 nets that also drive clock cells behind buffers of their own. Three of the new nets got no global route, and the new step routed them. Those 11 nets then drive clock cells only, so they join the trunk (659 nets), and their wires, routed as leaves, bring the count to 393 shapes below Metal4. The 68 shapes counted on the 648 original trunk nets are on three nets whose pins did not change. The log of each pass names no trunk net among the nets that it cleared, yet the detailed router gave those three new wires in the first and the second pass, and in the second they fell partly below Metal4. The third pass met RSZ-0074 again, in the limit repair after the timing repairs, and went on as the flow now allows.
 
 The fourth pass saved its input unchanged:
 

@@ -32,11 +32,11 @@ The figures come from one `make signoff` run in a clean clone of commit d8490dd 
 
 ## Status
 
-Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (47 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) is signed off by the sign-off command.
+Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (56 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) is signed off by the sign-off command.
 
 Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to clock-4). Placement keeps the channel between `cm0` and `cm2` empty, the output unit's column gate drives one buffer for each zone of its registers, and far leaf buffers move to their sinks. On the final databases of signoff-10 and signoff-12 the clock script read 0.394 ns of skew and 2.639 ns of insertion delay over every `core_clk` sink, against 0.855 ns and 2.505 ns in release 1.1, within the aims of 0.5 ns and 2.8 ns. Neither run has a verdict. The sign-off command failed both on clock slew at the typical corner, first on ring clock registers behind a leaf buffer set halfway between register groups 843 um apart, then on a `core_clk` register hung alone on a tree net of six buffers. The ECO passes now split clock leaves that span more than 600 um and move registers off nets that also drive clock cells. In signoff-12 one net made by that split got no wire, which the routing, LVS and parasitics checks caught. Each ECO pass now guides and routes any net left without wire and stops if one stays open. The ECO passes also count fanout as the sign-off command does, without antenna diodes, which ends the idle antenna rounds of signoff-9.
 
-The clock trunk can now be routed alone first (`make TRUNK_FIRST=1`, run route-5): the trunk's 648 nets are routed on Metal4 and Metal5 in a session of their own, their guides are cleared, and the rest is routed in a new session, which leaves a net without guides as it is. The routed block had 0 trunk shapes below Metal4, 0 router violations and 0 antenna violations, against 1,451 trunk shapes in signoff-9. Holding the trunk as special wiring instead crashed the router, and routing the rest in the same session made no progress. Run signoff-13 took that routed block through the ECO passes and the sign-off command, in a clone that was fast-forwarded to the fixes above during its ECO passes, so it is not a build of one commit. Its final database meets setup by 0.031 ns and fast hold by 0.050 ns on the flow's extraction, and reads 0.416 ns of skew and 2.671 ns of insertion delay. The sign-off command's verdict on it was SIGNOFF PASS (29 passed), and only the rule report's trunk count failed. The trunk count rose to 393 in the ECO passes: 325 shapes are on 11 nets that became trunk nets when their registers moved, after they had been routed as leaves, and 68 on three trunk nets whose pins changed and which were routed again without the layer floor.
+The clock trunk is routed alone first (run route-5, the default since commit d15e84f, and `TRUNK_FIRST=0` routes every net in one session): the trunk's 648 nets are routed on Metal4 and Metal5 in a session of their own, their guides are cleared, and the rest is routed in a new session, which leaves a net without guides as it is. The routed block had 0 trunk shapes below Metal4, 0 router violations and 0 antenna violations, against 1,451 trunk shapes in signoff-9. Holding the trunk as special wiring instead crashed the router, and routing the rest in the same session made no progress. Run signoff-13 took that routed block through the ECO passes and the sign-off command, in a clone that was fast-forwarded to the fixes above during its ECO passes, so it is not a build of one commit. Its final database meets setup by 0.031 ns and fast hold by 0.050 ns on the flow's extraction, and reads 0.416 ns of skew and 2.671 ns of insertion delay. The sign-off command's verdict on it was SIGNOFF PASS (29 passed), and only the rule report's trunk count failed. The trunk count rose to 393 in the ECO passes: 325 shapes are on 11 nets that became trunk nets when their registers moved, after they had been routed as leaves, and 68 on three trunk nets whose pins had not changed but which the ECO's detailed route gave new wires. Since commit d15e84f the split runs at global route, before the trunk-first route, so the nets that lose their registers are routed as trunk, and each ECO detailed route runs with the guides of the wired trunk nets cleared, so the router leaves their wires as they are.
 
 The bench bounds the carrier stalls of every code by the writer's rate that the model tables. Findings 35 to 47 of the review table came from a reading of the trunk-first route, the leaf split and the ECO changes by a reader who had no part in them, and each is fixed or kept there with its reason.
 
@@ -44,8 +44,8 @@ The detailed router does not repeat its ECO route at a pinned thread count, even
 
 Open:
 
-- The rule report's clock trunk count. The flow's default route still gives about 1,450 trunk shapes below Metal4 (1,445 in signoff-12). The trunk-first route gives 0 before the ECO passes and 393 after them (signoff-13), since an ECO pass routes a trunk net whose pins change without the layer floor, and a net that loses its registers to the new step becomes a trunk net with the wires of a leaf. `signoff/pending` holds the item. `TRUNK_FIRST` is not yet the default, and the routed stage does not record which route made it, so change the setting only with a clean `build/flow` from `7_groute` on.
-- No `make signoff` of one commit has yet built the clock slew fixes, the wire check of the ECO passes and the trunk-first route together, although signoff-13's database passed the command. The next run moves those registers in the tree stage, before the trunk-first route, and routes changed trunk nets alone in the ECO.
+- The rule report's clock trunk count. The single-session route (`TRUNK_FIRST=0`) gives about 1,450 trunk shapes below Metal4 (1,445 in signoff-12). The trunk-first route gives 0 before the ECO passes and gave 393 after them in signoff-13, for the two causes above. `signoff/pending` holds the item until a `make signoff` of one commit counts 0. The setting is kept in `build/flow/route_mode.txt`, so a change of it routes again from `7_groute`.
+- No `make signoff` of one commit has yet built the clock slew fixes, the wire check of the ECO passes, the trunk-first route and the split at global route together, although signoff-13's database passed the command.
 
 A stricter form of the kit's antenna deck, which gives no credit for a diode on the net, run outside the flow on the GDS of signoff-7 and signoff-8, marks two gates at ratios of 200.5 to 201.4 against its 200: one inside the posterior memory `pm2` and the input of one output buffer. The sign-off command's antenna check and the kit's deck as it stands pass both. They are not repaired.
 
@@ -85,7 +85,7 @@ The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It r
 | `make signoff` | rebuilds every stage from the checkout to the GDS and views, then runs `signoff run signoff/rxfec.toml --record`, the clock script, the rule report, the scan shift simulation, the four-state simulation, the floorplan check and the hand-off, and prints one line for each; it fails unless all pass and the verdict is SIGNOFF PASS |
 | `make bench` | the bench under `signoff` |
 | `make synth floorplan place` | synthesis, floorplan, placement, saving `build/flow/N_stage.odb` |
-| `make cts route eco final views` | clock tree, routing, the ECO passes, final database and GDS, views; with `TRUNK_FIRST=1` the clock trunk is routed alone first (a trial, see Status) |
+| `make cts route eco final views` | clock tree, routing, the ECO passes, final database and GDS, views; the clock trunk is routed alone first, and `TRUNK_FIRST=0` routes every net in one session |
 | `make handoff` | the hand-off folder `build/flow/handoff` with its manifest and read-back (see the integration notes) |
 | `make rules clock-report clock-report-fast` | the rule report and the clock script on the routed block, at the slow corner and at the fast one |
 | `make scan-sim`, `make four-state` | the scan shift and four-state simulations |
