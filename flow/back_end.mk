@@ -67,7 +67,7 @@ $(FLOW_DIR)/8_route_slow.spef: $(FLOW_DIR)/8_route.odb scripts/eco_parasitics.tc
 	$(call back_end_run,ECO_STAGE=8_route $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_route_checks)
 
 # Repair slew, capacitance, setup and hold on the routed block, and route the changes
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl flow/route_trunk.tcl
 	$(call back_end_run,$(BACK_END_OPENROAD) flow/eco.tcl,8_eco)
 
 # Repair once more from the first pass's extracted result
@@ -76,7 +76,7 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route_slow.spef flo
 $(FLOW_DIR)/8_eco_slow.spef: $(FLOW_DIR)/8_eco.odb scripts/eco_parasitics.tcl
 	$(call back_end_run,ECO_STAGE=8_eco $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_eco_checks)
 
-$(FLOW_DIR)/8_eco_2.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl
+$(FLOW_DIR)/8_eco_2.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl flow/route_trunk.tcl
 	$(call back_end_run,ECO_INPUT=8_eco ECO_OUTPUT=8_eco_2 $(BACK_END_OPENROAD) flow/eco.tcl,8_eco_2)
 
 # Repair again while the extracted block misses
@@ -87,13 +87,13 @@ $(FLOW_DIR)/8_eco_2.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco_slow.spef flow/
 $(FLOW_DIR)/8_eco_2_slow.spef: $(FLOW_DIR)/8_eco_2.odb scripts/eco_parasitics.tcl
 	$(call back_end_run,ECO_STAGE=8_eco_2 $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_eco_2_checks)
 
-$(FLOW_DIR)/8_eco_3.odb: $(FLOW_DIR)/8_eco_2.odb $(FLOW_DIR)/8_eco_2_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl
+$(FLOW_DIR)/8_eco_3.odb: $(FLOW_DIR)/8_eco_2.odb $(FLOW_DIR)/8_eco_2_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl flow/route_trunk.tcl
 	$(call back_end_run,ECO_INPUT=8_eco_2 ECO_OUTPUT=8_eco_3 ECO_ONLY_MISSES=1 $(BACK_END_OPENROAD) flow/eco.tcl,8_eco_3)
 
 $(FLOW_DIR)/8_eco_3_slow.spef: $(FLOW_DIR)/8_eco_3.odb scripts/eco_parasitics.tcl
 	$(call back_end_run,ECO_STAGE=8_eco_3 $(BACK_END_OPENROAD) scripts/eco_parasitics.tcl,8_eco_3_checks)
 
-$(FLOW_DIR)/8_eco_4.odb: $(FLOW_DIR)/8_eco_3.odb $(FLOW_DIR)/8_eco_3_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl
+$(FLOW_DIR)/8_eco_4.odb: $(FLOW_DIR)/8_eco_3.odb $(FLOW_DIR)/8_eco_3_slow.spef flow/eco.tcl flow/limits.tcl flow/fanout_tree.tcl flow/trunk_count.tcl flow/clock_leaf_split.tcl flow/unrouted.tcl flow/route_trunk.tcl
 	$(call back_end_run,ECO_INPUT=8_eco_3 ECO_OUTPUT=8_eco_4 ECO_ONLY_MISSES=1 $(BACK_END_OPENROAD) flow/eco.tcl,8_eco_4)
 
 # Final database, DEF, netlist, abstract, SDC and SPEF
@@ -188,7 +188,7 @@ check-back-end-faults: $(FLOW_DIR)/9_final.odb $(VIEWS_DIR)/rxfec_slow.spef $(FL
 # Picture of the routed block
 routed-image: runs/rxfec_routed.png
 
-# The committed picture is drawn by this rule from the final database of signoff-12.
+# The committed picture is drawn by this rule from the final database of run route-7.
 runs/rxfec_routed.png: $(FLOW_DIR)/9_final.odb scripts/routed_image.tcl scripts/layout_image.py
 	$(call back_end_run,IMAGE_DB=$< IMAGE_SHAPES=$(FLOW_DIR)/9_final.shapes $(BACK_END_OPENROAD) scripts/routed_image.tcl,routed_image)
 	python3 scripts/layout_image.py $(FLOW_DIR)/9_final.shapes $@

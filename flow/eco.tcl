@@ -212,26 +212,78 @@ proc clear_changed_wires {before} {
 }
 
 # Keep the trunk's wires
-# The detailed router leaves the wire of a net without guides as it is (flow/route_trunk.tcl). In
-# signoff-13 the ECO's detailed routes gave new wires to three trunk nets whose pins had not changed,
-# and in the second pass they were left without wire and routed again on Metal1 to Metal3 (68 shapes
-# below Metal4). Before each detailed route the guides of every trunk net that has its wire are
-# cleared, so the router routes the other nets around the trunk. A trunk net whose pins changed has lost
-# its wire and is routed on its guides.
+# The detailed router leaves the wire of a net without guides as it is (flow/route_trunk.tcl). Before
+# each detailed route the guides of every trunk net that has its wire are cleared, so the router routes
+# the other nets around the trunk. In signoff-13 and in runs route-6 and route-7, trunk nets that the
+# pass had not changed lost their wires in its antenna round, got no guides, and were routed on Metal1
+# to Metal3 by the step for nets without wire. With ECO_TRUNK_ALONE=1, a trial (run route-7), a trunk
+# net without wire is routed alone first, on Metal4 and Metal5 as in the trunk step. It is guided over
+# the box of its pins on Metal4 and Metal5, with a stack down to Metal1 at each pin, and a net that the
+# route leaves in violation or without wire loses its wire again and goes to the main route.
+source flow/route_trunk.tcl
+set trunk_alone [expr {[info exists ::env(ECO_TRUNK_ALONE)] && $::env(ECO_TRUNK_ALONE)}]
+proc guide_trunk_net {net} {
+    set tech [[ord::get_db] getTech]
+    set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} { $tech findLayer $name }]
+    set cell 7200
+    set box [odb::new_Rect 0 0 0 0]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set x0 [expr {[$pin xMin] / $cell * $cell}]
+        set y0 [expr {[$pin yMin] / $cell * $cell}]
+        set x1 [expr {([$pin xMax] / $cell + 1) * $cell}]
+        set y1 [expr {([$pin yMax] / $cell + 1) * $cell}]
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+        $box init $x0 $y0 $x1 $y1
+        foreach layer $layers via [lrange $layers 1 end] {
+            odb::dbGuide_create $net $layer [expr {$via eq "" ? $layer : $via}] $box 0
+        }
+    }
+    $box init [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+    odb::dbGuide_create $net [lindex $layers 3] [lindex $layers 4] $box 0
+    odb::dbGuide_create $net [lindex $layers 4] [lindex $layers 4] $box 0
+}
 proc keep_trunk_wires {} {
     lassign [trace_clock_trunk] trunk
     set cleared 0
-    set open 0
+    set open {}
     foreach net $trunk {
         if {[$net getWire] eq "NULL"} {
-            incr open
+            lappend open $net
             continue
         }
         if {![llength [$net getGuides]]} continue
         $net clearGuides
         incr cleared
     }
-    progress "[llength $trunk] trunk nets: guides of $cleared wired ones cleared, $open without wire"
+    progress "[llength $trunk] trunk nets: guides of $cleared wired ones cleared, [llength $open] without wire"
+    if {![llength $open] || !$::trunk_alone} return
+
+    # Route the open trunk nets alone
+    foreach net $open {
+        $net clearGuides
+        guide_trunk_net $net
+    }
+    set report $::flow_dir/reports/${::output}_trunk_drc.rpt
+    if {[catch {route_trunk_alone $open $report} message]} { progress "trunk route: $message" }
+    set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+    set channel [open $report]
+    set faulty {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] { dict set faulty $name 1 }
+    close $channel
+    set handed 0
+    foreach net $open {
+        if {[$net getWire] ne "NULL" && ![dict exists $faulty [$net getName]]} {
+            $net clearGuides
+            continue
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr handed
+    }
+    progress "[llength $open] trunk nets without wire routed alone on Metal4 and Metal5, $handed handed to the main route"
 }
 
 set before [record_layout]
