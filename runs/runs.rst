@@ -440,6 +440,33 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - DRC clean, LVS clean; SIGNOFF PASS
      - skew 0.416 ns, insertion 2.671 ns; clocks check passes; 393 trunk shapes; 47,724 placed cells
+   * - route-6
+     - d15e84f to b644fe3 and trials
+     - leaf split at global route, limit step after the last global route, trunk wires kept in the ECO (trials from signoff-13's ``7_groute_trim`` and route-5's routed block)
+     - -0.424 (global-route parasitics, trial c)
+     - -17.08
+     - -0.041 (global-route parasitics, trial c)
+     -
+     - ECO trial on route-5's block: 0 router violations
+     - 15 split buffers; ECO trial: 86 trunk shapes on 5 trunk nets left without wire in its antenna round
+   * - signoff-14
+     - b644fe3
+     - make signoff in a clean clone; build failed in the first ECO pass on RSZ-3009
+     - -0.834 (flow's extraction of 8_route)
+     - -31.06
+     - -0.087 (flow's extraction of 8_route)
+     -
+     - 158 router violations at 8_route, 156 of them shorts of one ring clock trunk net over pm0
+     - 1 trunk shape at 8_route; no command run
+   * - route-7
+     - f37ebc3 (trial)
+     - signoff-14's ``7_groute`` through the fixed trunk step, four ECO passes, the final database, the clock script and the rule report
+     - +0.070 (flow's extraction)
+     - 0.00
+     - +0.048 (flow's extraction)
+     -
+     - 1 router violation at 8_route, 0 after the ECO passes
+     - skew 0.826 ns and insertion 3.078 ns on one register (0.527 and 1.501 ns fast); 154 trunk shapes; 47,791 cells
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

@@ -4,7 +4,7 @@ Almandine-RXFEC is the receive FEC path of a G.hn powerline modem: a max-log dem
 
 ![Routed rxfec](runs/rxfec_routed.png)
 
-The picture shows the final database of run signoff-12 (commit 35e20ae), with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank, and the channel between the middle row's east memory and the input row's east memory is left empty for the clock tree.
+The picture shows the final database of run route-7, a trial of commit f37ebc3 continued from signoff-14's global route, with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank, and the channel between the middle row's east memory and the input row's east memory is left empty for the clock tree.
 
 ## Targets and results
 
@@ -22,13 +22,13 @@ The picture shows the final database of run signoff-12 (commit 35e20ae), with ce
 | Clock slew | 150 ps | 79.1 ps on the worst register clock pin in release 1.1; with the hand-built tree, 279.19 ps in signoff-10 and 219.84 ps in signoff-12 (fail); the command's clocks check passed in signoff-13 | [signoff-8](runs/signoff-8.rst), [signoff-10](runs/signoff-10.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst) |
 | Slew, capacitance and fanout | the kit's limits | no pin over at any corner | [signoff-8](runs/signoff-8.rst) |
 | Antenna ratios | the kit's rules | no net over | [signoff-8](runs/signoff-8.rst) |
-| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns (aims 2.8 ns and 0.5 ns) | 2.505 ns and 0.855 ns in release 1.1 (skew fails); with the hand-built tree, 2.639 ns and 0.394 ns on the final databases of signoff-10 and signoff-12, and 2.671 ns and 0.416 ns with the trunk-first route in signoff-13 (meets; signoff-13's database has SIGNOFF PASS, no release has) | [signoff-8](runs/signoff-8.rst), [signoff-10](runs/signoff-10.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst) |
+| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns (aims 2.8 ns and 0.5 ns) | 2.505 ns and 0.855 ns in release 1.1 (skew fails); with the hand-built tree, 2.639 ns and 0.394 ns on the final databases of signoff-10 and signoff-12, and 2.671 ns and 0.416 ns with the trunk-first route in signoff-13 (meets; signoff-13's database has SIGNOFF PASS, no release has); 3.078 ns and 0.826 ns in route-7 (fails, one register behind a split buffer, see Open) | [signoff-8](runs/signoff-8.rst), [signoff-10](runs/signoff-10.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst), [route-7](runs/route-7.rst) |
 | Static IR drop | 3% per rail | 0.26% on the worst rail (VSS; VDD 0.22%), fed over the block's TopMetal1 pins | [signoff-8](runs/signoff-8.rst) |
 | Power on the workload | reported | 94.9 mW at the typical corner (clock 18.0 mW, SRAMs 37.6 mW) | [signoff-8](runs/signoff-8.rst) |
-| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin in release 1.1 (fails), 0 padding, 0 reserved-track shapes; 1,445 in signoff-12 (fails); 0 on the routed block of the trunk-first route, route-5 (trial), and 393 after its ECO passes in signoff-13 (fails) | [signoff-8](runs/signoff-8.rst), [signoff-12](runs/signoff-12.rst), [route-5](runs/route-5.rst), [signoff-13](runs/signoff-13.rst) |
+| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin in release 1.1 (fails), 0 padding, 0 reserved-track shapes; 1,445 in signoff-12 (fails); 0 on the routed block of the trunk-first route, route-5 (trial), 393 after its ECO passes in signoff-13 (fails), and 154 on route-7's final database (fails) | [signoff-8](runs/signoff-8.rst), [signoff-12](runs/signoff-12.rst), [route-5](runs/route-5.rst), [signoff-13](runs/signoff-13.rst), [route-7](runs/route-7.rst) |
 | DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean; both clean again with the hand-built tree and the trunk-first route in signoff-13 | [signoff-8](runs/signoff-8.rst), [signoff-13](runs/signoff-13.rst) |
 
-The figures come from one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), the build of release 1.1, where the sign-off command's verdict was SIGNOFF PASS. The clock, clock-slew and rule-report rows also give runs signoff-10 and signoff-12, `make signoff` runs of the flow with the hand-built clock tree whose sign-off commands were stopped without a verdict once they had failed, the trial route-5, and signoff-13, whose final database reached SIGNOFF PASS but was not built from one commit (see Release).
+The figures come from one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), the build of release 1.1, where the sign-off command's verdict was SIGNOFF PASS. The clock, clock-slew and rule-report rows also give runs signoff-10 and signoff-12, `make signoff` runs of the flow with the hand-built clock tree whose sign-off commands were stopped without a verdict once they had failed, the trial route-5, signoff-13, whose final database reached SIGNOFF PASS but was not built from one commit (see Release), and the trial route-7, which has no verdict of the command.
 
 ## Status
 
@@ -36,16 +36,19 @@ Closed: the interface specification with the outcome of every meeting of request
 
 Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to clock-4). Placement keeps the channel between `cm0` and `cm2` empty, the output unit's column gate drives one buffer for each zone of its registers, and far leaf buffers move to their sinks. On the final databases of signoff-10 and signoff-12 the clock script read 0.394 ns of skew and 2.639 ns of insertion delay over every `core_clk` sink, against 0.855 ns and 2.505 ns in release 1.1, within the aims of 0.5 ns and 2.8 ns. Neither run has a verdict. The sign-off command failed both on clock slew at the typical corner, first on ring clock registers behind a leaf buffer set halfway between register groups 843 um apart, then on a `core_clk` register hung alone on a tree net of six buffers. The ECO passes now split clock leaves that span more than 600 um and move registers off nets that also drive clock cells. In signoff-12 one net made by that split got no wire, which the routing, LVS and parasitics checks caught. Each ECO pass now guides and routes any net left without wire and stops if one stays open. The ECO passes also count fanout as the sign-off command does, without antenna diodes, which ends the idle antenna rounds of signoff-9.
 
-The clock trunk is routed alone first (run route-5, the default since commit d15e84f, and `TRUNK_FIRST=0` routes every net in one session): the trunk's 648 nets are routed on Metal4 and Metal5 in a session of their own, their guides are cleared, and the rest is routed in a new session, which leaves a net without guides as it is. The routed block had 0 trunk shapes below Metal4, 0 router violations and 0 antenna violations, against 1,451 trunk shapes in signoff-9. Holding the trunk as special wiring instead crashed the router, and routing the rest in the same session made no progress. Run signoff-13 took that routed block through the ECO passes and the sign-off command, in a clone that was fast-forwarded to the fixes above during its ECO passes, so it is not a build of one commit. Its final database meets setup by 0.031 ns and fast hold by 0.050 ns on the flow's extraction, and reads 0.416 ns of skew and 2.671 ns of insertion delay. The sign-off command's verdict on it was SIGNOFF PASS (29 passed), and only the rule report's trunk count failed. The trunk count rose to 393 in the ECO passes: 325 shapes are on 11 nets that became trunk nets when their registers moved, after they had been routed as leaves, and 68 on three trunk nets whose pins had not changed but which the ECO's detailed route gave new wires. Since commit d15e84f the split runs at global route, before the trunk-first route, so the nets that lose their registers are routed as trunk, and each ECO detailed route runs with the guides of the wired trunk nets cleared, so the router leaves their wires as they are.
+The clock trunk is routed alone first (run route-5, the default since commit d15e84f, and `TRUNK_FIRST=0` routes every net in one session): the trunk's nets are routed on Metal4 and Metal5 in a session of their own, their guides are cleared, and the rest is routed in a new session, which leaves a net without guides as it is. Route-5's routed block had 0 trunk shapes below Metal4, 0 router violations and 0 antenna violations, against 1,451 trunk shapes in signoff-9. Run signoff-13 took that block through the ECO passes and the sign-off command, in a clone that was fast-forwarded during its ECO passes, so it is not a build of one commit. Its final database met setup by 0.031 ns and fast hold by 0.050 ns on the flow's extraction, read 0.416 ns of skew and 2.671 ns of insertion delay, and had SIGNOFF PASS (29 passed), with 393 trunk shapes after the ECO passes.
 
-The bench bounds the carrier stalls of every code by the writer's rate that the model tables. Findings 35 to 47 of the review table came from a reading of the trunk-first route, the leaf split and the ECO changes by a reader who had no part in them, and each is fixed or kept there with its reason.
+Since then the leaf split runs at global route, before the trunk-first route, so the nets that lose their registers are routed as trunk (325 of signoff-13's shapes), and a limit step in a session of its own repairs what the last global route breaks (run route-6). Signoff-14, the first `make signoff` of one commit with these changes (commit b644fe3), failed in its first ECO pass on RSZ-3009 in the resizer's hold repair, and its trunk route had left one ring clock trunk net with 33 shorts over `pm0`, because its global route ran round the SRAM below Metal4. The trunk step now hands such a net to the main route, and the ECO goes on after RSZ-3009. Run route-7 continued signoff-14's global route with both fixes (see Open for its figures). The trunk still loses wire in the ECO's antenna rounds. In route-7's first pass six trunk nets lost their wires inside the antenna repair, most likely because it gave them diodes, and the step for nets without wire routed them below Metal4.
+
+The bench bounds the carrier stalls of every code by the writer's rate that the model tables. Findings 35 to 56 of the review table came from two readings of the trunk-first route, the leaf split and the ECO changes by readers who had no part in them, and each is fixed or kept there with its reason.
 
 The detailed router does not repeat its ECO route at a pinned thread count, even with the machine idle, although its input is bit-identical (run repeat-1). A rebuild at the same commit can therefore give other routed figures, and these notes quote each named run's own figures.
 
 Open:
 
-- The rule report's clock trunk count. The single-session route (`TRUNK_FIRST=0`) gives about 1,450 trunk shapes below Metal4 (1,445 in signoff-12). The trunk-first route gives 0 before the ECO passes and gave 393 after them in signoff-13, for the two causes above. `signoff/pending` holds the item until a `make signoff` of one commit counts 0. The setting is kept in `build/flow/route_mode.txt`, so a change of it routes again from `7_groute`.
-- No `make signoff` of one commit has yet built the clock slew fixes, the wire check of the ECO passes, the trunk-first route and the split at global route together, although signoff-13's database passed the command.
+- The rule report's clock trunk count: 154 shapes on route-7's final database, the best so far. 41 are on one ring clock trunk net whose global route runs round `pm0` below Metal4, so the trunk step hands it to the main route. 113 are on six trunk nets that lost their wires in the first ECO pass's antenna round and were routed again below Metal4. `signoff/pending` holds the item with the attempts. Routing such nets alone on Metal4 and Metal5 inside the ECO (`ECO_TRUNK_ALONE=1`) is a trial without a result. The single-session route (`TRUNK_FIRST=0`) gives about 1,450 shapes (1,445 in signoff-12). The setting is kept in `build/flow/route_mode.txt`, so a change of it routes again from `7_groute`.
+- The `core_clk` targets on the flow as it now stands. Route-7 read 0.826 ns of skew and 3.078 ns of insertion delay, both over their limits, on one register, `u_input_path.u_handoff.pm_write_data[13]`. The split at global route puts it behind a buffer above `pm1` whose input wire, now trunk, goes round the SRAM on Metal4 and Metal5. Without it the latest sink reads 2.687 ns. The buffer of a moved register belongs beside its driver, which is not built yet.
+- No `make signoff` of one commit has built the flow with the hand-built tree to a verdict since release 1.1. Signoff-14 (commit b644fe3) stopped in its first ECO pass on RSZ-3009.
 
 A stricter form of the kit's antenna deck, which gives no credit for a diode on the net, run outside the flow on the GDS of signoff-7 and signoff-8, marks two gates at ratios of 200.5 to 201.4 against its 200: one inside the posterior memory `pm2` and the input of one output buffer. The sign-off command's antenna check and the kit's deck as it stands pass both. They are not repaired.
 
@@ -53,7 +56,7 @@ A stricter form of the kit's antenna deck, which gives no credit for a diode on 
 
 The landed repository carries no tags, so each release is named by its commits.
 
-Release 1.2 has not been made. No `make signoff` of the flow with the hand-built clock tree has yet reached SIGNOFF PASS: signoff-10 and signoff-12 failed on clock slew and signoff-12 also on one net without wire. Signoff-13, which carries the fixes for both and the trunk-first route, reached SIGNOFF PASS on its final database, but its ECO passes ran two versions of the flow, so it is not a build of one commit and makes no release. Items that would stop `signoff run --release` today are the trunk count and two bench rows in `signoff/pending`.
+Release 1.2 has not been made. No `make signoff` of the flow with the hand-built clock tree has yet reached SIGNOFF PASS: signoff-10 and signoff-12 failed on clock slew and signoff-12 also on one net without wire, and signoff-14 stopped in its first ECO pass. Signoff-13, which carries the fixes for the first two and the trunk-first route, reached SIGNOFF PASS on its final database, but its ECO passes ran two versions of the flow, so it is not a build of one commit and makes no release. Items that would stop `signoff run --release` today are the trunk count and two bench rows in `signoff/pending`.
 
 Release 1.1 is the landing commit 6b90e8a. It was built and judged by one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), and adds to that commit only the run's records, `runs/signoff.csv`, the picture drawn from the run, the documents, the figures of the pending rows and a comment in the build rules. The sign-off command's verdict was `SIGNOFF PASS rxfec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, so release 1.1 is signed off by the sign-off command. Two of the project's own targets stayed open in `signoff/pending`, the `core_clk` skew (0.855 ns) and the trunk wire below Metal4 (1,017 shapes), so `signoff run --release` was not run.
 
