@@ -275,7 +275,7 @@ The output unit's column gate drives 360 registers that global placement strung 
 
 After global routing the flow trims the tree on global-route parasitics: early leaf groups get a delay buffer, the block is routed afresh, and the repairs follow in a new session, since they stopped with EST-0104 in the session that had trimmed (run clock-4). The global router guides the trunk nets on Metal4 and Metal5, and falls back to Metal3 for them on overflow and says so. The detailed router has no per-net layer range, so the trunk rule is not met by construction, and the rule report counts what is left (runs route-3 and route-4).
 
-In run clock-4g (commit ec387c5, stopped after detailed routing) the clock script read 0.253 ns of skew and 2.322 ns of insertion delay at global route, and 0.419 ns and 2.534 ns routed and extracted before the ECO passes. Sink by sink, the extracted arrival is 0.986 times the global-route one plus 0.186 ns, with 0.064 ns of scatter, where the tree builder's tree stretched by 1.42 (run clock-3). The tree builder's own tree, in signoff-8, reached 0.855 ns and 2.505 ns. In run signoff-9 (commit 523d867), with far leaf buffers brought to their sinks, the routed block read 0.394 ns and 2.632 ns before the ECO passes, and 0.393 ns and 2.637 ns after the second of them, at the slow corner; the fast corner read 0.271 ns and 1.238 ns. The final databases of signoff-10 and signoff-12 read 0.394 ns and 2.639 ns. The tree builder still clusters the sparse ring clock loosely, and it hangs a few registers on nets of the upper levels, so leaves that span more than 600 um are split and such registers move behind buffers of their own (runs signoff-10 and signoff-12). The split runs at global route, before the detailed route, so that the nets that lose their registers are routed as trunk. The trunk is routed on Metal4 and Metal5 only when it is routed alone first (run route-5), which is the flow's default route. The ECO passes keep the trunk's wires by clearing its guides before each of their detailed routes. In the trial route-7 the split's buffer for one register, ``u_input_path.u_handoff.pm_write_data[13]``, stood above ``pm1`` while its driver stood below it, so the buffer's input wire became trunk wire round the SRAM, and the register read 3.078 ns, 0.39 ns after every other sink. The buffer of a moved register has to stand beside its driver.
+In run clock-4g (commit ec387c5, stopped after detailed routing) the clock script read 0.253 ns of skew and 2.322 ns of insertion delay at global route, and 0.419 ns and 2.534 ns routed and extracted before the ECO passes. Sink by sink, the extracted arrival is 0.986 times the global-route one plus 0.186 ns, with 0.064 ns of scatter, where the tree builder's tree stretched by 1.42 (run clock-3). The tree builder's own tree, in signoff-8, reached 0.855 ns and 2.505 ns. In run signoff-9 (commit 523d867), with far leaf buffers brought to their sinks, the routed block read 0.394 ns and 2.632 ns before the ECO passes, and 0.393 ns and 2.637 ns after the second of them, at the slow corner; the fast corner read 0.271 ns and 1.238 ns. The final databases of signoff-10 and signoff-12 read 0.394 ns and 2.639 ns. The tree builder still clusters the sparse ring clock loosely, and it hangs a few registers on nets of the upper levels, so leaves that span more than 600 um are split and such registers move behind buffers of their own (runs signoff-10 and signoff-12). The split runs at global route, before the detailed route, so that the nets that lose their registers are routed as trunk. The trunk is routed on Metal4 and Metal5 only when it is routed alone first (run route-5), which is the flow's default route. The ECO passes keep the trunk's wires by clearing its guides before each of their detailed routes. In the trial route-7 the split's buffer for one register, ``u_input_path.u_handoff.pm_write_data[13]``, stood above ``pm1`` while its driver stood below it, so the buffer's input wire became trunk wire round the SRAM, and the register read 3.078 ns, 0.39 ns after every other sink. The buffer of a moved register therefore stands beside its driver, which took the skew on global-route parasitics from 0.502 ns to 0.238 ns (run route-8).
 
 Manufacturability rules
 -----------------------

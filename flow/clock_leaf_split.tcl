@@ -107,7 +107,16 @@ proc split_spread_clock_leaves {max_extent group_reach prefix} {
         # drove two buffers and registers, which its second ECO pass split again.
         foreach group $groups {
             lassign [group_centre $group] gx gy
-            set buffer [place_new_cell ${prefix}_buf_$index sg13g2_buf_8 $gx $gy]
+            set bx $gx
+            set by $gy
+            if {$is_mixed} {
+                # Put the buffer of registers moved off a tree net beside its driver
+                # Placed at its registers, the buffer's input became trunk wire, routed on Metal4 and Metal5
+                # round the SRAM between them: a register that route-7 so moved across pm1 read 3.078 ns, 0.39
+                # ns after every other core_clk sink.
+                lassign [pin_location $driver] bx by
+            }
+            set buffer [place_new_cell ${prefix}_buf_$index sg13g2_buf_8 $bx $by]
             set child [odb::dbNet_create $block ${prefix}_net_$index]
             $child setSigType CLOCK
             set held [$net isDoNotTouch]

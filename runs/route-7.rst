@@ -72,7 +72,7 @@ The second pass kept every trunk wire. The incremental global route gave guides 
 
 The trunk count fell from 393 to 154: 41 shapes on ``clknet_3_3_0_ring_clk``, which the trunk step handed to the main route, and 113 on the six nets that lost their wires in the first pass's antenna round.
 
-The clock targets fail on one register. ``u_input_path.u_handoff.pm_write_data[13]`` reads 3.078 ns, 0.39 ns after the next latest sink (2.687 ns). It is the register that the split moves off ``clknet_3_3_0_clknet_trunk_lane_1``, whose driver stands at (916, 858) um below ``pm1``, behind a buffer at its own place, (930, 1104) um, above ``pm1``. The buffer's input net is now a trunk net, routed on Metal4 and Metal5 only, and it goes round the SRAM. Signoff-13 made the same move in its second ECO pass, routed that net on Metal3 to Metal5, and read 0.416 ns. Placing the buffer of a moved register beside its driver, so that the wire over the SRAM row is leaf wire, is the next step. It is not built.
+The clock targets fail on one register. ``u_input_path.u_handoff.pm_write_data[13]`` reads 3.078 ns, 0.39 ns after the next latest sink (2.687 ns). It is the register that the split moves off ``clknet_3_3_0_clknet_trunk_lane_1``, whose driver stands at (916, 858) um below ``pm1``, behind a buffer at its own place, (930, 1104) um, above ``pm1``. The buffer's input net is now a trunk net, routed on Metal4 and Metal5 only, and it goes round the SRAM. Signoff-13 made the same move in its second ECO pass, routed that net on Metal3 to Metal5, and read 0.416 ns. The buffer of a moved register now stands beside its driver, so that the wire over the SRAM row is leaf wire (run route-8, measured at global route only).
 
 The picture in the README is drawn from this run's final database.
 

@@ -467,6 +467,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      - 1 router violation at 8_route, 0 after the ECO passes
      - skew 0.826 ns and insertion 3.078 ns on one register (0.527 and 1.501 ns fast); 154 trunk shapes; 47,791 cells
+   * - route-8
+     - working tree after 22c89c6 (trial)
+     - signoff-14's ``7_groute_trim`` through the global route with the buffer of moved registers beside its driver, and the clock script
+     - -0.058 (global-route parasitics)
+     - -0.17
+     - -0.030 (global-route parasitics)
+     -
+     -
+     - skew 0.238 ns and insertion 2.415 ns at global route, against 0.502 and 2.678 ns in signoff-14
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

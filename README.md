@@ -47,7 +47,7 @@ The detailed router does not repeat its ECO route at a pinned thread count, even
 Open:
 
 - The rule report's clock trunk count: 154 shapes on route-7's final database, the best so far. 41 are on one ring clock trunk net whose global route runs round `pm0` below Metal4, so the trunk step hands it to the main route. 113 are on six trunk nets that lost their wires in the first ECO pass's antenna round and were routed again below Metal4. `signoff/pending` holds the item with the attempts. Routing such nets alone on Metal4 and Metal5 inside the ECO (`ECO_TRUNK_ALONE=1`) is a trial without a result. The single-session route (`TRUNK_FIRST=0`) gives about 1,450 shapes (1,445 in signoff-12). The setting is kept in `build/flow/route_mode.txt`, so a change of it routes again from `7_groute`.
-- The `core_clk` targets on the flow as it now stands. Route-7 read 0.826 ns of skew and 3.078 ns of insertion delay, both over their limits, on one register, `u_input_path.u_handoff.pm_write_data[13]`. The split at global route puts it behind a buffer above `pm1` whose input wire, now trunk, goes round the SRAM on Metal4 and Metal5. Without it the latest sink reads 2.687 ns. The buffer of a moved register belongs beside its driver, which is not built yet.
+- The `core_clk` targets on the flow as it now stands. Route-7 read 0.826 ns of skew and 3.078 ns of insertion delay, both over their limits, on one register, `u_input_path.u_handoff.pm_write_data[13]`. The split at global route puts it behind a buffer above `pm1` whose input wire, now trunk, goes round the SRAM on Metal4 and Metal5. Without it the latest sink reads 2.687 ns. The buffer of a moved register now stands beside its driver. On global-route parasitics that took the skew from 0.502 ns to 0.238 ns and the insertion delay from 2.678 ns to 2.415 ns (run route-8), and no routed block has it yet.
 - No `make signoff` of one commit has built the flow with the hand-built tree to a verdict since release 1.1. Signoff-14 (commit b644fe3) stopped in its first ECO pass on RSZ-3009.
 
 A stricter form of the kit's antenna deck, which gives no credit for a diode on the net, run outside the flow on the GDS of signoff-7 and signoff-8, marks two gates at ratios of 200.5 to 201.4 against its 200: one inside the posterior memory `pm2` and the input of one output buffer. The sign-off command's antenna check and the kit's deck as it stands pass both. They are not repaired.
