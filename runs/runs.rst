@@ -468,7 +468,7 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 1 router violation at 8_route, 0 after the ECO passes
      - skew 0.826 ns and insertion 3.078 ns on one register (0.527 and 1.501 ns fast); 154 trunk shapes; 47,791 cells
    * - route-8
-     - working tree after 22c89c6 (trial)
+     - the flow of commit 57aff05 (trial)
      - signoff-14's ``7_groute_trim`` through the global route with the buffer of moved registers beside its driver, and the clock script
      - -0.058 (global-route parasitics)
      - -0.17
