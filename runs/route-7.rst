@@ -31,7 +31,7 @@ First ECO pass
    8_eco slow: setup wns 0.020 ns, tns 0.00 ns, 0 endpoints; hold wns 0.019 ns, tns 0.00 ns, 0 endpoints; over the limit: 0 slew, 2 capacitance, 0 fanout
    8_eco fast: setup wns 2.747 ns, tns 0.00 ns, 0 endpoints; hold wns 0.008 ns, tns 0.00 ns, 0 endpoints; over the limit: 0 slew, 0 capacitance, 0 fanout
 
-RSZ-3009 came back, and the pass went on as designed. With the split at global route the pass split nothing, and every trunk net kept its wire through the pass's own edits and its main detailed route. The six trunk nets that lost their wires lost them in the antenna round. Its antenna repair put 51 diodes in, and the pass's clearing then found no wire to clear on any net whose pins had changed, so the wires went inside the antenna repair. The log does not name the nets that got diodes, and that the six trunk nets were among them is the likely reading, not a measured one. Those nets got no guides in the incremental global route, the antenna round's detailed route left them open, and the step for nets without wire routed them on Metal1 to Metal3. Signoff-13's 68 shapes and route-6's ECO trial show the same sequence. Clearing the guides of wired trunk nets does not reach it.
+RSZ-3009 came back, and the pass went on as designed. With the split at global route the pass split nothing, and every trunk net kept its wire through the pass's own edits and its main detailed route. The six trunk nets that lost their wires lost them in the antenna round. Its antenna repair put 51 diodes in, and the pass's clearing then found no wire to clear on any net whose pins had changed, so the wires went inside the antenna repair. The log does not name the nets that got diodes, so whether the six trunk nets were among them is not known. Those nets got no guides in the incremental global route, the antenna round's detailed route left them open, and the step for nets without wire routed them on Metal1 to Metal3. Signoff-13's 68 shapes and route-6's ECO trial show the same sequence. Clearing the guides of wired trunk nets does not reach it.
 
 Later passes and the final database
 -----------------------------------

@@ -38,7 +38,7 @@ Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to 
 
 The clock trunk is routed alone first (run route-5, the default since commit d15e84f, and `TRUNK_FIRST=0` routes every net in one session): the trunk's nets are routed on Metal4 and Metal5 in a session of their own, their guides are cleared, and the rest is routed in a new session, which leaves a net without guides as it is. Route-5's routed block had 0 trunk shapes below Metal4, 0 router violations and 0 antenna violations, against 1,451 trunk shapes in signoff-9. Run signoff-13 took that block through the ECO passes and the sign-off command, in a clone that was fast-forwarded during its ECO passes, so it is not a build of one commit. Its final database met setup by 0.031 ns and fast hold by 0.050 ns on the flow's extraction, read 0.416 ns of skew and 2.671 ns of insertion delay, and had SIGNOFF PASS (29 passed), with 393 trunk shapes after the ECO passes.
 
-Since then the leaf split runs at global route, before the trunk-first route, so the nets that lose their registers are routed as trunk (325 of signoff-13's shapes), and a limit step in a session of its own repairs what the last global route breaks (run route-6). Signoff-14, the first `make signoff` of one commit with these changes (commit b644fe3), failed in its first ECO pass on RSZ-3009 in the resizer's hold repair, and its trunk route had left one ring clock trunk net with 33 shorts over `pm0`, because its global route ran round the SRAM below Metal4. The trunk step now hands such a net to the main route, and the ECO goes on after RSZ-3009. Run route-7 continued signoff-14's global route with both fixes (see Open for its figures). The trunk still loses wire in the ECO's antenna rounds. In route-7's first pass six trunk nets lost their wires inside the antenna repair, most likely because it gave them diodes, and the step for nets without wire routed them below Metal4.
+Since then the leaf split runs at global route, before the trunk-first route, so the nets that lose their registers are routed as trunk (325 of signoff-13's shapes), and a limit step in a session of its own repairs what the last global route breaks (run route-6). Signoff-14, the first `make signoff` of one commit with these changes (commit b644fe3), failed in its first ECO pass on RSZ-3009 in the resizer's hold repair, and its trunk route had left one ring clock trunk net with 33 shorts over `pm0`, because its global route ran round the SRAM below Metal4. The trunk step now hands such a net to the main route, and the ECO goes on after RSZ-3009. Run route-7 continued signoff-14's global route with both fixes (see Open for its figures). The trunk still loses wire in the ECO's antenna rounds. In route-7's first pass six trunk nets lost their wires inside the antenna repair, for a cause not yet traced, and the step for nets without wire routed them below Metal4.
 
 The bench bounds the carrier stalls of every code by the writer's rate that the model tables. Findings 35 to 56 of the review table came from two readings of the trunk-first route, the leaf split and the ECO changes by readers who had no part in them, and each is fixed or kept there with its reason.
 
