@@ -222,30 +222,6 @@ proc clear_changed_wires {before} {
 # route leaves in violation or without wire loses its wire again and goes to the main route.
 source flow/route_trunk.tcl
 set trunk_alone [expr {[info exists ::env(ECO_TRUNK_ALONE)] && $::env(ECO_TRUNK_ALONE)}]
-proc guide_trunk_net {net} {
-    set tech [[ord::get_db] getTech]
-    set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} { $tech findLayer $name }]
-    set cell 7200
-    set box [odb::new_Rect 0 0 0 0]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set pin [$iterm getBBox]
-        set x0 [expr {[$pin xMin] / $cell * $cell}]
-        set y0 [expr {[$pin yMin] / $cell * $cell}]
-        set x1 [expr {([$pin xMax] / $cell + 1) * $cell}]
-        set y1 [expr {([$pin yMax] / $cell + 1) * $cell}]
-        lappend xs $x0 $x1
-        lappend ys $y0 $y1
-        $box init $x0 $y0 $x1 $y1
-        foreach layer $layers via [lrange $layers 1 end] {
-            odb::dbGuide_create $net $layer [expr {$via eq "" ? $layer : $via}] $box 0
-        }
-    }
-    $box init [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
-    odb::dbGuide_create $net [lindex $layers 3] [lindex $layers 4] $box 0
-    odb::dbGuide_create $net [lindex $layers 4] [lindex $layers 4] $box 0
-}
 proc keep_trunk_wires {} {
     lassign [trace_clock_trunk] trunk
     set cleared 0

@@ -29,6 +29,58 @@ if {$step eq "trunk"} {
     # leaves the wire of a net without guides as it is, keeps the trunk as laid. Its antennas are
     # therefore repaired here, with the trunk alone.
     set markers [route_trunk_alone $trunk $flow_dir/reports/8_route_trunk_drc.rpt]
+
+    # Route trunk nets in violation again over the box of their pins
+    # A trunk net whose global route left Metal4 and Metal5 cannot be routed on them within its guides.
+    # In signoff-14 clknet_3_3_0_ring_clk, whose driver sits below the channel between pm0 and pm1 and
+    # whose loads sit above pm0, was guided round the west end of pm0 on Metal2 and Metal3, and its
+    # trunk wire crossed pm0 with 33 shorts. Each net in the router's report loses its wire, keeps its
+    # global-route guides aside and is guided over the box of its pins on Metal4 and Metal5, with a stack
+    # at each pin, and routed alone again. The trunk is routed before every other net, so the box's tracks
+    # are free but for the supply straps.
+    set faulty [trunk_faults $flow_dir/reports/8_route_trunk_drc.rpt]
+    set global_guides {}
+    set retried {}
+    foreach net $trunk {
+        if {![dict exists $faulty [$net getName]]} continue
+        dict set global_guides $net [lmap guide [$net getGuides] { guide_record $guide }]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        $net clearGuides
+        guide_trunk_net $net
+        lappend retried $net
+    }
+    if {[llength $retried]} {
+        if {[catch {route_trunk_alone $retried $flow_dir/reports/8_route_trunk_drc.rpt} message]} {
+            puts "route: $message"
+        }
+        set faulty [trunk_faults $flow_dir/reports/8_route_trunk_drc.rpt]
+        set left [lmap net $retried {
+            expr {[$net getWire] eq "NULL" || [dict exists $faulty [$net getName]] ? [$net getName] : [continue]}
+        }]
+        puts "route: [llength $retried] trunk nets in violation routed again over the box of their pins,\
+            [llength $left] still in violation or without wire: [join [lrange $left 0 9] { }]"
+    }
+
+    # Hand trunk nets in violation to the main route
+    # Such a net loses its wire and gets its global-route guides back, so the main route routes it with
+    # the other nets, below Metal4 where its guides are.
+    proc hand_over {nets faulty global_guides} {
+        set handed {}
+        foreach net $nets {
+            if {[$net getWire] ne "NULL" && ![dict exists $faulty [$net getName]]} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            if {[dict exists $global_guides $net]} {
+                $net clearGuides
+                restore_guides [dict create $net [dict get $global_guides $net]]
+            }
+            lappend handed $net
+        }
+        return $handed
+    }
+    set handed [hand_over $retried $faulty $global_guides]
+    set routed [lmap net $trunk { expr {$net in $handed ? [continue] : $net} }]
+
+    # Repair the trunk's antennas
     for {set round 1} {$round <= 2} {incr round} {
         set violations [check_antennas -report_file $flow_dir/reports/8_route_trunk_antenna_$round.rpt]
         if {![string is integer -strict $violations]} { error "check_antennas gave no count" }
@@ -39,28 +91,12 @@ if {$step eq "trunk"} {
         detailed_placement
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        set markers [route_trunk_alone $trunk $flow_dir/reports/8_route_trunk_drc.rpt]
+        set markers [route_trunk_alone $routed $flow_dir/reports/8_route_trunk_drc.rpt]
+        lappend handed {*}[hand_over $routed [trunk_faults $flow_dir/reports/8_route_trunk_drc.rpt] $global_guides]
+        set routed [lmap net $trunk { expr {$net in $handed ? [continue] : $net} }]
     }
-    # Hand trunk nets with violations to the main route
-    # A trunk net whose global route left Metal4 and Metal5 cannot be routed on them within its guides.
-    # In signoff-14 clknet_3_3_0_ring_clk was guided round the west end of pm0 on Metal2 and Metal3, and
-    # its trunk wire crossed pm0 with 33 shorts to the SRAM's supply pins and obstructions, which the main
-    # route then kept. Such a net loses its wire and keeps its guides, so the main route routes it with
-    # the other nets, below Metal4 where its guides are.
-    set channel [open $flow_dir/reports/8_route_trunk_drc.rpt]
-    set report [read $channel]
-    close $channel
-    set faulty {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $report] { dict set faulty $name 1 }
-    set handed {}
-    foreach net $trunk {
-        if {[dict exists $faulty [$net getName]]} {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            lappend handed [$net getName]
-        } else {
-            $net clearGuides
-        }
-    }
+    foreach net $routed { $net clearGuides }
+    set handed [lmap net $handed { $net getName }]
     puts "route: [llength $handed] trunk nets with router violations handed to the main route: [join [lrange $handed 0 9] { }]"
     set count [count_trunk_shapes $trunk 2.0]
     puts "route: trunk alone, $markers router violations, [dict get $count shapes] trunk shapes below Metal4 outside pin access"

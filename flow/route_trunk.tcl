@@ -62,6 +62,43 @@ proc route_trunk_alone {nets report} {
     return $markers
 }
 
+# Guide a trunk net over the box of its pins on Metal4 and Metal5
+# The box is in whole global-route cells of 7.2 um, and each pin gets a stack of guides from Metal1 to
+# Metal5 over its own cells.
+proc guide_trunk_net {net} {
+    set tech [[ord::get_db] getTech]
+    set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} { $tech findLayer $name }]
+    set cell 7200
+    set box [odb::new_Rect 0 0 0 0]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set x0 [expr {[$pin xMin] / $cell * $cell}]
+        set y0 [expr {[$pin yMin] / $cell * $cell}]
+        set x1 [expr {([$pin xMax] / $cell + 1) * $cell}]
+        set y1 [expr {([$pin yMax] / $cell + 1) * $cell}]
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+        $box init $x0 $y0 $x1 $y1
+        foreach layer $layers via [lrange $layers 1 end] {
+            odb::dbGuide_create $net $layer [expr {$via eq "" ? $layer : $via}] $box 0
+        }
+    }
+    $box init [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+    odb::dbGuide_create $net [lindex $layers 3] [lindex $layers 4] $box 0
+    odb::dbGuide_create $net [lindex $layers 4] [lindex $layers 4] $box 0
+}
+
+# Trunk nets named in a router report
+proc trunk_faults {report} {
+    set channel [open $report]
+    set faulty {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] { dict set faulty $name 1 }
+    close $channel
+    return $faulty
+}
+
 # Move trunk cells off the Metal4 supply straps
 # The router reaches a trunk cell's Metal1 pin with a via stack to Metal4 over the pin, and under a
 # strap the stack shorts to it (run route-3). Each trunk cell whose trunk pins come within 0.5 um of a
