@@ -291,7 +291,7 @@ progress "clock leaves split"
 # pass can break the ratio.
 proc repair_antennas_on_all_nets {} {
     foreach net [dict keys $::clock_nets] { $net setDoNotTouch 0 }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas_beside_trunk sg13g2_antennanp -iterations 1 -ratio_margin 10
     foreach net [dict keys $::clock_nets] { $net setDoNotTouch 1 }
 }
 repair_antennas_on_all_nets

@@ -99,6 +99,31 @@ proc trunk_faults {report} {
     return $faulty
 }
 
+# Repair antennas with the trunk's wires set aside
+# In route-7's first ECO pass, repair_antennas removed the wires of six trunk nets that it did not
+# repair: each had a new diode placed against one of its buffers, none a diode of its own (run route-10).
+# A trunk net has no guides, so the router left it without wire. The trunk's wires are detached for the
+# repair and attached again after it, unchanged; on route-10's database all 660 came back with the same
+# shapes, and none was lost by the placement and incremental route after it. The trunk's own antennas
+# are repaired in the trunk step, and its wires do not change after it.
+proc repair_antennas_beside_trunk {args} {
+    lassign [trace_clock_trunk] trunk
+    set aside {}
+    foreach net $trunk {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $wire detach
+        dict set aside $net $wire
+    }
+    set code [catch {repair_antennas {*}$args} result options]
+    dict for {net wire} $aside {
+        if {[$net getWire] ne "NULL"} { error "trunk net [$net getName] got a wire during the antenna repair" }
+        $wire attach $net
+    }
+    puts "antennas: repaired with the wires of [dict size $aside] trunk nets set aside"
+    return -options $options $result
+}
+
 # Move trunk cells off the Metal4 supply straps
 # The router reaches a trunk cell's Metal1 pin with a via stack to Metal4 over the pin, and under a
 # strap the stack shorts to it (run route-3). Each trunk cell whose trunk pins come within 0.5 um of a
