@@ -144,7 +144,13 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "antennas: $violations violations after routing round $round"
     if {!$violations} break
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    # With the trunk routed in its own step, its wires are set aside for the repair, as in the ECO, so
+    # that the repair cannot take a trunk net's wire away (run route-10).
+    if {[llength $trunk]} {
+        repair_antennas_beside_trunk sg13g2_antennanp -iterations 1 -ratio_margin 10
+    } else {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    }
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
