@@ -43,7 +43,7 @@ The block's supply pins are 28 ``VDD`` and 28 ``VSS`` TopMetal1 straps across th
 Timing the block
 ----------------
 
-``core_clk`` (118 MHz, 8.474 ns) and ``ring_clk`` (25 MHz, 40 ns) are asynchronous to each other. Each drives its own tree from a ``sg13g2_buf_16`` beside its pin. At the slow corner with extracted parasitics the latest ``core_clk`` sink is reached 2.505 ns after the pin (run signoff-8). The port budgets count from the registers' mean clock arrival, which the hand-off writes for each corner. Inside the block every endpoint meets hold at the fast corner by at least 0.039 ns (run signoff-8): the flow gives a delay cell to any endpoint that meets it by less than 0.02 ns, as a margin for chip-level timing, which may read the block's paths a few picoseconds differently.
+``core_clk`` (118 MHz, 8.474 ns) and ``ring_clk`` (25 MHz, 40 ns) are asynchronous to each other. Each drives its own tree from a ``sg13g2_buf_16`` beside its pin. At the slow corner with extracted parasitics the latest ``core_clk`` sink is reached 2.676 ns after the pin and the earliest 2.251 ns, and at the fast corner 1.265 ns and 0.974 ns (run signoff-17, release 1.2; 2.505 ns at the slow corner in release 1.1). The timing views of signoff-17 give a mean register clock arrival of 2.364 ns for ``core_clk`` and 1.284 ns for ``ring_clk`` at the slow corner, and 1.066 ns and 0.667 ns at the fast one. The port budgets count from the registers' mean clock arrival, which the hand-off writes for each corner. Inside the block every endpoint meets hold at the fast corner by at least 0.038 ns (run signoff-17): the flow gives a delay cell to any endpoint that meets it by less than 0.02 ns, as a margin for chip-level timing, which may read the block's paths a few picoseconds differently.
 
 The block's fanout limit of 8 is met as the sign-off command counts it, with antenna diodes counted as capacitance and not as loads. A check at chip level that counts every input pin from Liberty, where ``sg13g2_antennanp`` has the default fanout load of 1, will report some nets of the block at 9 to 10 pins, each with three to eight real loads.
 

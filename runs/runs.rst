@@ -476,6 +476,42 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      -
      - skew 0.238 ns and insertion 2.415 ns at global route, against 0.502 and 2.678 ns in signoff-14
+   * - route-9
+     - the flow of commit 9c1cb42 (trial)
+     - route-7's ``8_route_trunk``, the one ring clock trunk net in violation routed again over the box of its pins
+     -
+     -
+     -
+     -
+     - 0 router violations on the net
+     - 0 trunk shapes; M4 374.0 um, M5 197.4 um on the net
+   * - route-10
+     - the flow of commit 9144f87 with trace lines (trial)
+     - route-7's ``8_route`` through the first ECO pass's first antenna round, traced
+     -
+     -
+     -
+     -
+     -
+     - the antenna repair took the wires of six trunk nets, none of them in violation; with the trunk's wires set aside, 0 lost
+   * - signoff-16
+     - 9c1cb42
+     - make signoff in a clean clone; build passed, the machine shut down during the sign-off command
+     -
+     -
+     -
+     -
+     -
+     - rule report: 55 trunk shapes after the ECO's antenna rounds; no verdict
+   * - signoff-17
+     - 0158076
+     - make signoff in a clean clone, release 1.2: SIGNOFF PASS (29 passed), then ``--release``: SIGNOFF PASS (30 passed)
+     - +0.093
+     - 0.00
+     - +0.038
+     -
+     - 0 (862 rules), LVS clean
+     - skew 0.424 ns and insertion 2.676 ns slow, 0.291 and 1.265 ns fast; 0 trunk, 0 padding, 0 reserved; cell area 989,811
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

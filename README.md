@@ -4,35 +4,35 @@ Almandine-RXFEC is the receive FEC path of a G.hn powerline modem: a max-log dem
 
 ![Routed rxfec](runs/rxfec_routed.png)
 
-The picture shows the final database of run route-7, a trial of commit f37ebc3 continued from signoff-14's global route, with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank, and the channel between the middle row's east memory and the input row's east memory is left empty for the clock tree.
+The picture shows the final database of run signoff-17, the build of release 1.2 (commit 0158076), with cells in blue, SRAMs in grey and the clock nets' wires drawn by layer (Metal4 orange, Metal5 violet, lower layers black). The north row holds the combining buffer, the input row the bit-allocation table and one check memory, and the middle and south rows the posterior and check memories around the lane channel. The northeast corner is kept out for the chip's fuse bank, and the channel between the middle row's east memory and the input row's east memory is left empty for the clock tree.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV, extracted | 118 MHz (8.474 ns) | +0.016 ns in function mode, +6.600 ns in shift mode; reset recovery +3.11 ns | [signoff-8](runs/signoff-8.rst) |
-| Hold, both corners, extracted | met | +0.039 ns at the fast corner, +0.169 ns at the slow corner, in both modes | [signoff-8](runs/signoff-8.rst) |
-| Decoded throughput, 4320 bits, rate 1/2, 8 iterations | 35 Mb/s (at most 14,565 cycles a block) | 46.0 Mb/s (`block_cycles` 11,079) | [signoff-8](runs/signoff-8.rst), bench run `workload` |
+| Core clock, setup at slow corner with OCV, extracted | 118 MHz (8.474 ns) | +0.093 ns in function mode, +6.513 ns in shift mode; reset recovery +3.70 ns | [signoff-17](runs/signoff-17.rst) |
+| Hold, both corners, extracted | met | +0.038 ns at the fast corner, +0.133 ns at the slow corner, in both modes | [signoff-17](runs/signoff-17.rst) |
+| Decoded throughput, 4320 bits, rate 1/2, 8 iterations | 35 Mb/s (at most 14,565 cycles a block) | 46.0 Mb/s (`block_cycles` 11,079) | [signoff-17](runs/signoff-17.rst), bench run `workload` |
 | Check-node lanes | 12 to 20, planned 20 | 20 | [synth-1](runs/synth-1.rst) |
 | Size | about 31,000 placed cells | 47,492 placed cells and 10 SRAMs, above the estimate (see Size) | [signoff-8](runs/signoff-8.rst) |
 | Outline | the die frozen at RTL freeze | 2,556.48 x 1,704.78 um, 56.3% utilization routed | [signoff-8](runs/signoff-8.rst) |
 | Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database | [signoff-8](runs/signoff-8.rst) |
-| Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-8](runs/signoff-8.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-8](runs/signoff-8.rst) |
-| Clock slew | 150 ps | 79.1 ps on the worst register clock pin in release 1.1; with the hand-built tree, 279.19 ps in signoff-10 and 219.84 ps in signoff-12 (fail); the command's clocks check passed in signoff-13 | [signoff-8](runs/signoff-8.rst), [signoff-10](runs/signoff-10.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst) |
-| Slew, capacitance and fanout | the kit's limits | no pin over at any corner | [signoff-8](runs/signoff-8.rst) |
-| Antenna ratios | the kit's rules | no net over | [signoff-8](runs/signoff-8.rst) |
-| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns (aims 2.8 ns and 0.5 ns) | 2.505 ns and 0.855 ns in release 1.1 (skew fails); with the hand-built tree, 2.639 ns and 0.394 ns on the final databases of signoff-10 and signoff-12, and 2.671 ns and 0.416 ns with the trunk-first route in signoff-13 (meets; signoff-13's database has SIGNOFF PASS, no release has); 3.078 ns and 0.826 ns in route-7 (fails, one register behind a split buffer, see Open) | [signoff-8](runs/signoff-8.rst), [signoff-10](runs/signoff-10.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst), [route-7](runs/route-7.rst) |
-| Static IR drop | 3% per rail | 0.26% on the worst rail (VSS; VDD 0.22%), fed over the block's TopMetal1 pins | [signoff-8](runs/signoff-8.rst) |
-| Power on the workload | reported | 94.9 mW at the typical corner (clock 18.0 mW, SRAMs 37.6 mW) | [signoff-8](runs/signoff-8.rst) |
-| Rule report: clock trunk layers, padding, reserved tracks | zero | 1,017 trunk shapes below Metal4 outside 2 um of a pin in release 1.1 (fails), 0 padding, 0 reserved-track shapes; 1,445 in signoff-12 (fails); 0 on the routed block of the trunk-first route, route-5 (trial), 393 after its ECO passes in signoff-13 (fails), and 154 on route-7's final database (fails) | [signoff-8](runs/signoff-8.rst), [signoff-12](runs/signoff-12.rst), [route-5](runs/route-5.rst), [signoff-13](runs/signoff-13.rst), [route-7](runs/route-7.rst) |
-| DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean; both clean again with the hand-built tree and the trunk-first route in signoff-13 | [signoff-8](runs/signoff-8.rst), [signoff-13](runs/signoff-13.rst) |
+| Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-17](runs/signoff-17.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-17](runs/signoff-17.rst) |
+| Clock slew | 150 ps | 96.7 ps on the worst register clock pin at the typical corner in release 1.2; 79.1 ps in release 1.1 | [signoff-17](runs/signoff-17.rst), [signoff-8](runs/signoff-8.rst) |
+| Slew, capacitance and fanout | the kit's limits | no pin over at any corner in either mode | [signoff-17](runs/signoff-17.rst) |
+| Antenna ratios | the kit's rules | no net over | [signoff-17](runs/signoff-17.rst) |
+| Insertion delay and skew of `core_clk`, all sinks, extracted | at most 3.0 ns and 0.6 ns (aims 2.8 ns and 0.5 ns) | 2.676 ns and 0.424 ns at the slow corner in release 1.2, within the aims; 1.265 ns and 0.291 ns at the fast corner; 2.505 ns and 0.855 ns in release 1.1 (skew failed) | [signoff-17](runs/signoff-17.rst), [signoff-8](runs/signoff-8.rst) |
+| Static IR drop | 3% per rail | 0.13% on the worst rail (VDD; VSS 0.12%), fed over the block's TopMetal1 pins | [signoff-17](runs/signoff-17.rst) |
+| Power on the workload | reported | 97.9 mW at the typical corner (clock 20.9 mW, SRAMs 37.6 mW) | [signoff-17](runs/signoff-17.rst) |
+| Rule report: clock trunk layers, padding, reserved tracks | zero | 0 trunk shapes below Metal4 outside 2 um of a pin, 0 padding, 0 reserved-track shapes in release 1.2; 1,017 trunk shapes in release 1.1 (failed), 154 in the trial route-7 and 55 in signoff-16 | [signoff-17](runs/signoff-17.rst), [signoff-8](runs/signoff-8.rst), [route-7](runs/route-7.rst), [signoff-16](runs/signoff-16.rst) |
+| DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean | [signoff-17](runs/signoff-17.rst) |
 
-The figures come from one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), the build of release 1.1, where the sign-off command's verdict was SIGNOFF PASS. The clock, clock-slew and rule-report rows also give runs signoff-10 and signoff-12, `make signoff` runs of the flow with the hand-built clock tree whose sign-off commands were stopped without a verdict once they had failed, the trial route-5, signoff-13, whose final database reached SIGNOFF PASS but was not built from one commit (see Release), and the trial route-7, which has no verdict of the command.
+The figures come from one `make signoff` run in a clean clone of commit 0158076 (run signoff-17), the build of release 1.2, where the sign-off command's verdict was SIGNOFF PASS, and the same build judged with `--release`, also SIGNOFF PASS. The size, outline and keep-out rows still give release 1.1's run signoff-8, since the cell count by class and the floorplan figures were not read off signoff-17. The fast-corner clock figures come from the clock script run on signoff-17's final database after the run.
 
 ## Status
 
-Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (56 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) is signed off by the sign-off command.
+Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (56 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) and release 1.2 (run signoff-17) are signed off by the sign-off command.
 
 Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to clock-4). Placement keeps the channel between `cm0` and `cm2` empty, the output unit's column gate drives one buffer for each zone of its registers, and far leaf buffers move to their sinks. On the final databases of signoff-10 and signoff-12 the clock script read 0.394 ns of skew and 2.639 ns of insertion delay over every `core_clk` sink, against 0.855 ns and 2.505 ns in release 1.1, within the aims of 0.5 ns and 2.8 ns. Neither run has a verdict. The sign-off command failed both on clock slew at the typical corner, first on ring clock registers behind a leaf buffer set halfway between register groups 843 um apart, then on a `core_clk` register hung alone on a tree net of six buffers. The ECO passes now split clock leaves that span more than 600 um and move registers off nets that also drive clock cells. In signoff-12 one net made by that split got no wire, which the routing, LVS and parasitics checks caught. Each ECO pass now guides and routes any net left without wire and stops if one stays open. The ECO passes also count fanout as the sign-off command does, without antenna diodes, which ends the idle antenna rounds of signoff-9.
 
@@ -44,11 +44,12 @@ The bench bounds the carrier stalls of every code by the writer's rate that the 
 
 The detailed router does not repeat its ECO route at a pinned thread count, even with the machine idle, although its input is bit-identical (run repeat-1). A rebuild at the same commit can therefore give other routed figures, and these notes quote each named run's own figures.
 
+Since route-7 the trunk step routes a trunk net in violation again over the box of its pins on Metal4 and Metal5 before it hands the net to the main route (run route-9), and every antenna repair after the trunk step sets the trunk's wires aside and attaches them again after it (run route-10), since the repair took the wires of trunk nets it did not repair. Signoff-16 (commit 9c1cb42), which had the first fix and not the second, counted 55 trunk shapes after its ECO's antenna rounds, and the machine was shut down before its command gave a verdict. Signoff-17 (commit 0158076), with both, kept all 660 trunk wires unchanged through the ECO passes and gave SIGNOFF PASS with every step of the summary passing: 0.424 ns of skew and 2.676 ns of insertion delay over every `core_clk` sink at the slow corner, and 0, 0 and 0 in the rule report. It is release 1.2.
+
 Open:
 
-- The rule report's clock trunk count: 154 shapes on route-7's final database, the best so far. 41 are on one ring clock trunk net whose global route runs round `pm0` below Metal4, so the trunk step hands it to the main route. 113 are on six trunk nets that lost their wires in the first ECO pass's antenna round and were routed again below Metal4. `signoff/pending` holds the item with the attempts. Routing such nets alone on Metal4 and Metal5 inside the ECO (`ECO_TRUNK_ALONE=1`) is a trial without a result. The single-session route (`TRUNK_FIRST=0`) gives about 1,450 shapes (1,445 in signoff-12). The setting is kept in `build/flow/route_mode.txt`, so a change of it routes again from `7_groute`.
-- The `core_clk` targets on the flow as it now stands. Route-7 read 0.826 ns of skew and 3.078 ns of insertion delay, both over their limits, on one register, `u_input_path.u_handoff.pm_write_data[13]`. The split at global route puts it behind a buffer above `pm1` whose input wire, now trunk, goes round the SRAM on Metal4 and Metal5. Without it the latest sink reads 2.687 ns. The buffer of a moved register now stands beside its driver. On global-route parasitics that took the skew from 0.502 ns to 0.238 ns and the insertion delay from 2.678 ns to 2.415 ns (run route-8), and no routed block has it yet.
-- No `make signoff` of one commit has built the flow with the hand-built tree to a verdict since release 1.1. Signoff-14 (commit b644fe3) stopped in its first ECO pass on RSZ-3009.
+- The clock script lists 32 clock gates whose sinks lie across an SRAM or more than 300 um apart, among them the output unit's column gate (360 sinks). In signoff-17 their sinks' arrivals stay within the skew above (the column gate's from 2.463 to 2.628 ns), so none was split or given a placement region.
+- The command's own `clock_skew_ns` figure in signoff-17 is 0.536 ns, measured on the timing views, where the clock script reads 0.424 ns over all sinks. The command passed it; the two measures were not reconciled.
 
 A stricter form of the kit's antenna deck, which gives no credit for a diode on the net, run outside the flow on the GDS of signoff-7 and signoff-8, marks two gates at ratios of 200.5 to 201.4 against its 200: one inside the posterior memory `pm2` and the input of one output buffer. The sign-off command's antenna check and the kit's deck as it stands pass both. They are not repaired.
 
@@ -56,7 +57,7 @@ A stricter form of the kit's antenna deck, which gives no credit for a diode on 
 
 The landed repository carries no tags, so each release is named by its commits.
 
-Release 1.2 has not been made. No `make signoff` of the flow with the hand-built clock tree has yet reached SIGNOFF PASS: signoff-10 and signoff-12 failed on clock slew and signoff-12 also on one net without wire, and signoff-14 stopped in its first ECO pass. Signoff-13, which carries the fixes for the first two and the trunk-first route, reached SIGNOFF PASS on its final database, but its ECO passes ran two versions of the flow, so it is not a build of one commit and makes no release. Items that would stop `signoff run --release` today are the trunk count and two bench rows in `signoff/pending`.
+Release 1.2 is built and judged by one `make signoff` run in a clean clone of commit 0158076 (run signoff-17). The sign-off command's verdict was `SIGNOFF PASS rxfec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every step of the summary passed, so release 1.2 is signed off by the sign-off command. Every target of the clock closure is met: the `core_clk` skew (0.424 ns) and insertion delay (2.676 ns) over all sinks at the slow corner, and 0 trunk, 0 padding and 0 reserved-track shapes in the rule report. Commit f42b17b then recorded the run in `runs/signoff.csv` and dropped the trunk row from `signoff/pending`, and `signoff run signoff/rxfec.toml --release` on the same build gave `SIGNOFF PASS rxfec: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The two bench rows left in `signoff/pending` name items that no run can reach (see the bench notes); the release run did not count them as open. The landing commit that carries this section adds to commit 0158076 only the run's records, the pending list's change, the picture and the documents.
 
 Release 1.1 is the landing commit 6b90e8a. It was built and judged by one `make signoff` run in a clean clone of commit d8490dd (run signoff-8), and adds to that commit only the run's records, `runs/signoff.csv`, the picture drawn from the run, the documents, the figures of the pending rows and a comment in the build rules. The sign-off command's verdict was `SIGNOFF PASS rxfec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, so release 1.1 is signed off by the sign-off command. Two of the project's own targets stayed open in `signoff/pending`, the `core_clk` skew (0.855 ns) and the trunk wire below Metal4 (1,017 shapes), so `signoff run --release` was not run.
 
@@ -93,7 +94,7 @@ The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It r
 | `make rules clock-report clock-report-fast` | the rule report and the clock script on the routed block, at the slow corner and at the fast one |
 | `make scan-sim`, `make four-state` | the scan shift and four-state simulations |
 
-`build/` is a work folder and is never committed. A full `make signoff` took 3.5 hours on 15 cores in run signoff-8.
+`build/` is a work folder and is never committed. A full `make signoff` took 3.5 hours on 15 cores in run signoff-8 and 1.3 hours in run signoff-17, on a faster machine of the same size.
 
 ## Layout of the repository
 
