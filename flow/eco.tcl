@@ -244,7 +244,11 @@ proc keep_trunk_wires {} {
         guide_trunk_net $net
     }
     set report $::flow_dir/reports/${::output}_trunk_drc.rpt
-    if {[catch {route_trunk_alone $open $report} message]} { progress "trunk route: $message" }
+    try {
+        route_trunk_alone $open $report
+    } trap TRUNK_OPEN message {
+        progress "trunk route: $message"
+    }
     set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
     set channel [open $report]
     set faulty {}
@@ -498,14 +502,23 @@ close $channel
 progress "$markers router violations"
 
 # Compare the clock trunk with the input
+# The trunk is traced again, since a leaf whose registers the pass moved behind buffers becomes a trunk
+# net, and the rule report counts it on the final database (review finding 62).
+lassign [trace_clock_trunk] trunk_now
 set changed {}
-foreach net $trunk_nets {
-    if {[lsort [wire_boxes $net]] ne [dict get $trunk_wires [$net getName]]} { lappend changed [$net getName] }
+set joined {}
+foreach net $trunk_now {
+    if {![dict exists $trunk_wires [$net getName]]} {
+        lappend joined [$net getName]
+    } elseif {[lsort [wire_boxes $net]] ne [dict get $trunk_wires [$net getName]]} {
+        lappend changed [$net getName]
+    }
 }
 foreach name [lrange $changed 0 9] { puts "eco: clock trunk net $name has new wires" }
-set trunk_after [dict get [count_trunk_shapes $trunk_nets 2.0] shapes]
+foreach name [lrange $joined 0 9] { puts "eco: clock net $name joined the trunk in this pass" }
+set trunk_after [dict get [count_trunk_shapes $trunk_now 2.0] shapes]
 progress "clock trunk of $output: $trunk_after shapes below Metal4 outside pin access ($trunk_before before),\
-    wires of [llength $changed] of [llength $trunk_nets] trunk nets changed"
+    wires of [llength $changed] of [llength $trunk_nets] trunk nets changed, [llength $joined] nets joined the trunk"
 
 # Release the clock network
 # The marks are saved with the database, where they would stop later stages from working on the tree.

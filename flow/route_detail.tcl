@@ -50,7 +50,9 @@ if {$step eq "trunk"} {
         lappend retried $net
     }
     if {[llength $retried]} {
-        if {[catch {route_trunk_alone $retried $flow_dir/reports/8_route_trunk_drc.rpt} message]} {
+        try {
+            set markers [route_trunk_alone $retried $flow_dir/reports/8_route_trunk_drc.rpt]
+        } trap TRUNK_OPEN message {
             puts "route: $message"
         }
         set faulty [trunk_faults $flow_dir/reports/8_route_trunk_drc.rpt]
@@ -81,13 +83,19 @@ if {$step eq "trunk"} {
     set routed [lmap net $trunk { expr {$net in $handed ? [continue] : $net} }]
 
     # Repair the trunk's antennas
-    for {set round 1} {$round <= 2} {incr round} {
+    # Only the trunk has wire here, and the repair builds a wire from the guides of every other net, so
+    # their guides stand aside for it (review finding 58). Later repairs set the trunk's wires aside, so
+    # the step must end with no antenna violation on the trunk (finding 59).
+    for {set round 1} {$round <= 3} {incr round} {
         set violations [check_antennas -report_file $flow_dir/reports/8_route_trunk_antenna_$round.rpt]
         if {![string is integer -strict $violations]} { error "check_antennas gave no count" }
         puts "antennas: $violations violations on the trunk after its route, round $round"
         if {!$violations} break
+        if {$round == 3} { error "antennas: $violations violations left on the trunk after two repairs" }
         remove_fillers
+        set aside [set_guides_aside $routed]
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        restore_guides $aside
         detailed_placement
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         global_connect

@@ -47,18 +47,20 @@ proc set_guides_aside {nets} {
 }
 
 # Route trunk nets alone on Metal4 and Metal5
-# Returns the router's violation count.
+# Returns the router's violation count. The other nets get their guides back before any error goes on,
+# and trunk nets left without wire raise an error with the code TRUNK_OPEN, which callers may catch.
 proc route_trunk_alone {nets report} {
     set aside [set_guides_aside $nets]
     set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-    detailed_route -output_drc $report -verbose 1
+    set code [catch {detailed_route -output_drc $report -verbose 1} result options]
     restore_guides $aside
+    if {$code} { return -options $options $result }
     set channel [open $report]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
     set unrouted [llength [lmap net $nets { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
     puts "trunk route: [llength $nets] nets routed alone, $markers router violations, $unrouted nets without wire"
-    if {$unrouted} { error "trunk route: $unrouted trunk nets left without wire" }
+    if {$unrouted} { return -code error -errorcode TRUNK_OPEN "trunk route: $unrouted trunk nets left without wire" }
     return $markers
 }
 
@@ -102,25 +104,35 @@ proc trunk_faults {report} {
 # Repair antennas with the trunk's wires set aside
 # In route-7's first ECO pass, repair_antennas removed the wires of six trunk nets that it did not
 # repair: each had a new diode placed against one of its buffers, none a diode of its own (run route-10).
-# A trunk net has no guides, so the router left it without wire. The trunk's wires are detached for the
-# repair and attached again after it, unchanged; on route-10's database all 660 came back with the same
-# shapes, and none was lost by the placement and incremental route after it. The trunk's own antennas
-# are repaired in the trunk step, and its wires do not change after it.
+# A trunk net has no guides, so the router left it without wire. The wires of trunk nets without guides,
+# which the trunk step laid and no later route touches, are detached for the repair and attached again
+# after it, unchanged; on route-10's database all 660 came back with the same shapes, and none was lost
+# by the placement and incremental route after it. Their antennas are repaired in the trunk step, which
+# ends with none. A trunk net with guides was handed to the main route or rerouted by an ECO pass, and
+# is repaired with the other nets. The repair builds wires from guides, so a set-aside net with guides
+# would come back with a second wire (review finding 57).
 proc repair_antennas_beside_trunk {args} {
     lassign [trace_clock_trunk] trunk
     set aside {}
+    set routed 0
     foreach net $trunk {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
+        if {[llength [$net getGuides]]} { incr routed; continue }
         $wire detach
         dict set aside $net $wire
     }
     set code [catch {repair_antennas {*}$args} result options]
+    set doubled {}
     dict for {net wire} $aside {
-        if {[$net getWire] ne "NULL"} { error "trunk net [$net getName] got a wire during the antenna repair" }
+        if {[$net getWire] ne "NULL"} {
+            lappend doubled [$net getName]
+            odb::dbWire_destroy [$net getWire]
+        }
         $wire attach $net
     }
-    puts "antennas: repaired with the wires of [dict size $aside] trunk nets set aside"
+    if {[llength $doubled]} { error "trunk nets got a wire during the antenna repair: [join [lrange $doubled 0 9] { }]" }
+    puts "antennas: repaired with the wires of [dict size $aside] trunk nets set aside, $routed routed trunk nets repaired with the rest"
     return -options $options $result
 }
 
