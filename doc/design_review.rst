@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. Findings 57 to 63 came from an eighth reading, of commits 9c1cb42, 9e0baf2 and 0158076 (the trunk step's retry over the box of a net's pins, and the trunk's wires set aside in every antenna repair), by a reader who had no part in them, against the records of route-9, route-10 and signoff-17 and with test sessions on copies of signoff-18's databases. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The clock-leaf step counts the tree builder's dummy loads (``clkload`` cells, whose outputs drive nothing) as tree loads, so a leaf net that carries one is treated as an upper net. Its far sink then gets an extra ``sg13g2_buf_8`` stage instead of a copy of the leaf buffer at the same depth: ``cm1`` ``A_CLK``, 330 um from its buffer, arrived 0.171 ns later than in signoff-4 (2.149 against 1.978 ns), 0.205 ns after the register mean, which takes that time from the ``cm1`` read path.
      - medium
      - Closed, no longer applies. The flow's tree stage is now the hand-built upper tree (run clock-4), which has no clock-leaf step: the tree builder makes every leaf below the taps, the clock gates and the zone buffers, and the step's script is removed. A fix of the step itself, tried in run clock-3, raised the skew at global route from 0.633 to 0.737 ns.
-     - Run signoff-9, the clock script's SRAM arrivals.
+     - Run signoff-9, the clock script's SRAM arrivals, and signoff-17, whose 14 SRAM clock pins lie within the 0.424 ns skew over all sinks.
    * - 23
      - A far group of sinks on opposite sides of its driver is centred on the driver: a new buffer 5 um from its driver adds a stage without shortening any wire (``clknet_5_13__leaf_u_decoder.u_fifo.output_clk``), and a leaf buffer that moved 2 um keeps its far sink more than 150 um away.
      - low
@@ -131,12 +131,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - The setup repair that follows the ECO's limit repair begins by removing buffers, judging the new net by its placement estimate. It may remove a buffer that the limit repair put beside an SRAM output (about 0.13 to 0.17 ns on the read path, against 0.11 ns saved at the pin), and the final design repair, working on estimates, would not see the violation again.
      - medium
      - Fixed in the ECO's limit repair. The buffers that it resizes or adds, and the nets that they drive, are marked as not to be touched, as the clock network is, until the pass's timing repairs are done. The marks come off before the route, because the antenna repair cannot connect a diode to a held net. A hold delay cell may still go in front of an endpoint on such a net, because it leaves the repair's buffer in place.
-     - Run signoff-9, and the sign-off ``electrical`` check.
+     - Run signoff-9, and the sign-off ``electrical`` check, last in signoff-17 (no pin over a limit at any corner in either mode).
    * - 25
      - The 10% margin is below the gap measured between the flow's extraction and the sign-off command's on SRAM outputs: 63.5 fF in the flow read 71.45 fF at sign-off, 12.5% more. A pin at 57.0 fF in the flow would read about 64.1 fF against 64 fF. Upsizing a buffer also adds 5.6 to 7.9 fF to its driver's net, which is not read again.
      - medium
      - Fixed in the ECO's limit repair. Every net with an SRAM pin takes a margin of 20%. With the sign-off reading 12.5% above the flow's, a flow reading of 80% of the limit reads 90% at sign-off, the same 10% that other nets keep. The repair reads the limits again after each round of edits, so a driver's net that a larger buffer's input capacitance takes within its margin is repaired in the next round, up to three rounds.
-     - Run signoff-9, and the sign-off ``electrical`` check.
+     - Run signoff-9, and the sign-off ``electrical`` check, last in signoff-17 (no pin over a limit at any corner in either mode).
    * - 26
      - A pin near a limit on a net driven by an input port finds no cell driver, and the limit repair neither repairs it nor counts it as left.
      - low
@@ -292,3 +292,38 @@ The plan was reviewed before design work by readers who had only the requirement
      - low
      - Fixed at commit d9bc006: the trunk is traced again before each route, and only nets with guides are counted.
      - ECO logs of signoff-14.
+   * - 57
+     - A trunk net handed to the main route keeps its wire and its global-route guides. In the set-aside repair its detached wire was rebuilt from those guides, the repair stopped with an error, and the 628 trunk wires still to be attached stayed detached. On a copy of signoff-18's ``8_route_first.odb`` with ``clknet_3_3_0_ring_clk`` in that state, the repair failed and 628 trunk nets were left without wire. No recorded build handed a net over with 0158076.
+     - high
+     - Fixed at commit 90d0922. Only trunk nets without guides, which the trunk step laid and no later route touches, are set aside. A trunk net with guides is repaired with the other nets. Every wire is attached again before an error is raised.
+     - The same case on the fixed script: no error, 659 wires set aside and back unchanged, 0 trunk nets without wire, 0 trunk shapes below Metal4.
+   * - 58
+     - The trunk step's own antenna repair runs while only the trunk has wire, and it built a wire from the global guides of every other net: on a copy of signoff-18's ``8_route_trunk.odb`` one call placed no diode and the nets with wire went from 660 to 42,817. The step runs only when the trunk route leaves an antenna violation, which no recorded build has had.
+     - high
+     - Fixed at commit 90d0922. The other nets' guides stand aside for that repair and come back after it.
+     - The same case on the fixed script: 660 nets with wire before and after. The repair with a real violation has not run.
+   * - 59
+     - After the trunk step, every repair sets the trunk's wires aside, so an antenna violation left on a trunk net by the trunk step's last reroute could never be repaired, and the later rounds would each cost a detailed route.
+     - medium
+     - Fixed at commit 90d0922. The trunk step checks its antennas after its last reroute too and stops the build on any violation left on the trunk.
+     - None; the stop was not provoked. signoff-18's trunk step read 0 violations.
+   * - 60
+     - The retry's ``catch`` also took router errors, after which the other nets' guides were never put back and the stage was saved.
+     - medium
+     - Fixed at commit 90d0922. ``route_trunk_alone`` restores the guides before any error goes on and raises open trunk nets with the error code ``TRUNK_OPEN``, which is the only error that the retry and the ECO's trial route catch.
+     - A test session with the router replaced by stubs on a copy of signoff-18's ``7_groute.odb``: a router error goes on with all 46,923 guided nets' guides back, and open nets are caught by their code.
+   * - 61
+     - After a retry the trunk step printed the first route's violation count (33 for route-9's net, where the retry read 0).
+     - low
+     - Fixed at commit 90d0922: the stage prints the retry's count.
+     - None; a retry has not run in a build since.
+   * - 62
+     - The ECO counted and compared the trunk as traced at the start of the pass, so a leaf that the pass turned into a trunk net was left out of the pass's count while the rule report counts it.
+     - low
+     - Fixed at commit 90d0922: the trunk is traced again before the count, and the pass names nets that joined it.
+     - None; no recent pass has split a leaf.
+   * - 63
+     - signoff-18 rebuilt the flow files of signoff-17 on the same thread count, and its main detailed route found 11 antenna violations after its first round where signoff-17's found 13, although run repeat-1 had recorded one full route repeating bit for bit.
+     - low
+     - Kept. The README and the records say that a rebuild can give other routed figures, and each document quotes its own run.
+     - Runs signoff-17, signoff-18 and repeat-1.

@@ -34,3 +34,5 @@ Everything before the detailed route came out the same in all four runs, line fo
 Two more copies of the pass, stopped just before the detailed route and run side by side, wrote bit-identical databases and route guides there. The input that the router gets is therefore the same each time, and the divergence comes from the router itself.
 
 So this OpenROAD's detailed router does not repeat at a pinned thread count in the ECO pass's incremental route, with or without other load. The flow's full detailed route did repeat once: signoff-8 rebuilt signoff-7's ``8_route.odb`` bit for bit on 12 threads. A rebuild at the same commit and thread count can therefore give other routed figures, such as the setup slack and the fanout pins of the ECO passes. The flow keeps its thread count pinned, and the documents quote the release run's own figures. Why the router diverges was not traced.
+
+The full route does not always repeat either. signoff-18 rebuilt the flow files of signoff-17 on 12 threads, and its main detailed route found 11 antenna violations after the first round where signoff-17's found 13, with 0 and 1 after the second (review finding 63). Its global route had given the same clock figures as run route-8 (run clock-5).

@@ -1,7 +1,7 @@
 # Clock insertion and skew
 # Run in openroad with CLOCK_DB (a database after the tree). Optional: CLOCK_SPEF (the corner's
 # parasitics), CLOCK_CORNER (slow or fast, slow by default), CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT
-# in ns, CLOCK_REPORT (the report file).
+# in ns, CLOCK_REPORT (the report file), CLOCK_ARRIVALS (a file for every sink's arrival).
 source flow/setup.tcl
 set_thread_count [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREADS) : 6}]
 set clock_name core_clk
@@ -108,6 +108,13 @@ foreach pin $sinks {
     }
 }
 set arrivals [lsort -real -index 0 $arrivals]
+
+# Write every sink's arrival when asked
+if {[info exists ::env(CLOCK_ARRIVALS)]} {
+    set channel [open $::env(CLOCK_ARRIVALS) w]
+    foreach entry $arrivals { puts $channel [format "%.4f %s" {*}$entry] }
+    close $channel
+}
 
 # Report
 set channel [open $report_file w]
