@@ -195,33 +195,46 @@ Size
 
 That is about 25,000 logic cells. Hold delay cells on the roughly 800 driven SRAM inputs (about 1,600 cells), repair buffers and the clock tree bring the estimate near 31,000 placed cells. The sign-off limit allows 62,000, because synthesis settings alone move the count by half.
 
-The block as built is above that first estimate. Synthesis gives 34,017 cells without the buffers that ABC leaves, 9,031 of them flops, because the 20 lanes' FIFOs and arithmetic are larger than estimated (run synth-1). The kit has no flop without a reset pin, so every flop without a reset holds a tied pin, and every SRAM pin that is tied keeps a tie cell of its own. The fanout limit of 8 holds on the clock and reset trees too. The final database of run signoff-8 holds 47,492 placed cells and the 10 SRAMs:
+The block as built is above that first estimate. Synthesis gives 34,017 cells without the buffers that ABC leaves, 9,031 of them flops, because the 20 lanes' FIFOs and arithmetic are larger than estimated (run synth-1). The kit has no flop without a reset pin, so every flop without a reset holds a tied pin, and every SRAM pin that is tied keeps a tie cell of its own. The fanout limit of 8 holds on the clock and reset trees too. The final database of run signoff-18, a rebuild of release 1.2's flow files, holds 47,727 placed cells and the 10 SRAMs. Release 1.2's own database (run signoff-17) was not kept, and signoff-8's count for release 1.1 is given beside it:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Placed cells
+     - signoff-18
+     - signoff-8
    * - logic
+     - 24,935
      - 25,496
    * - flops (all scan)
      - 9,031
+     - 9,031
    * - clock gates
      - 38
-   * - tie cells (2,034 on SRAM pins, 1,267 shared by cells)
+     - 38
+   * - tie cells
+     - 3,296
      - 3,301
    * - buffers, reset trees included
+     - 6,016
      - 6,144
    * - hold delay cells
+     - 1,017
      - 1,172
-   * - clock buffers
+   * - clock buffers and delay cells on the clock network
+     - 2,952
      - 1,988
    * - antenna diodes
+     - 442
      - 312
+   * - total
+     - 47,727
+     - 47,492
    * - SRAMs
      - 10
+     - 10
 
-``scripts/cell_classes.tcl`` counts them from a database. Filler cells are not counted.
+``scripts/cell_classes.tcl`` made the signoff-18 column. The signoff-8 column came from a count whose script was not kept, and the same script gives that database 47,459 cells. Filler cells are not counted.
 
 Floorplan
 ---------
@@ -273,9 +286,11 @@ As built, the upper tree of ``core_clk`` is laid by the flow itself, and the tre
 
 The output unit's column gate drives 360 registers that global placement strung from the posterior memories to the packing logic east of ``cm2``, 75 of them through the 37 um channel between ``cm0`` and ``cm2``, where the tree's wires ran round both check memories (runs clock-3 and clock-4). Placement therefore keeps that channel empty with a hard placement blockage, which the tree stage removes, and the tree stage sorts each gate's registers by zone. A zone with under 16 registers joins the nearest larger one. A gate left with registers in more than one zone drives a buffer beside it, which drives one buffer for each zone at the zone's median, and each zone gets a tree of its own, balanced as a group. This departs from a copy of the gate for each lane group (review finding 28), keeps the netlist as synthesized, and held the column gate's branch to 0.109 ns at global route. The other 37 gates each have their registers in one zone. 31 of them span more than 300 um of the lane channel, and none spread more than 0.108 ns at global route.
 
-After global routing the flow trims the tree on global-route parasitics: early leaf groups get a delay buffer, the block is routed afresh, and the repairs follow in a new session, since they stopped with EST-0104 in the session that had trimmed (run clock-4). The global router guides the trunk nets on Metal4 and Metal5, and falls back to Metal3 for them on overflow and says so. The detailed router has no per-net layer range, so the trunk rule is not met by construction, and the rule report counts what is left (runs route-3 and route-4).
+After global routing the flow trims the tree on global-route parasitics: early leaf groups get a delay buffer, the block is routed afresh, and the repairs follow in a new session, since they stopped with EST-0104 in the session that had trimmed (run clock-4). The global router guides the trunk nets on Metal4 and Metal5, and falls back to Metal3 for them on overflow and says so. The detailed router takes no layer range for a single net, so the trunk is routed alone first, on Metal4 and Metal5 only, in a session of its own, and the rest of the block is routed in the next session with the trunk's guides cleared, which leaves the trunk's wires as they are (run route-5). Trunk cells whose pins would come within 0.5 um of a Metal4 supply strap move to a site clear of it first, so that the via stack to the pin does not short to the strap. A trunk net that the trunk route leaves in violation is guided again over the box of its pins on Metal4 and Metal5, with a stack of guides at each pin, and routed alone once more. Only a net still in violation after that goes to the main route with its global-route guides (run route-9). Every antenna repair after the trunk step, in the route stage and in the ECO passes, detaches the trunk's wires and attaches them again after it, since the repair took the wires of trunk nets it did not repair (run route-10). Each ECO pass counts the trunk shapes below Metal4, and the rule report counts them on the final database.
 
 In run clock-4g (commit ec387c5, stopped after detailed routing) the clock script read 0.253 ns of skew and 2.322 ns of insertion delay at global route, and 0.419 ns and 2.534 ns routed and extracted before the ECO passes. Sink by sink, the extracted arrival is 0.986 times the global-route one plus 0.186 ns, with 0.064 ns of scatter, where the tree builder's tree stretched by 1.42 (run clock-3). The tree builder's own tree, in signoff-8, reached 0.855 ns and 2.505 ns. In run signoff-9 (commit 523d867), with far leaf buffers brought to their sinks, the routed block read 0.394 ns and 2.632 ns before the ECO passes, and 0.393 ns and 2.637 ns after the second of them, at the slow corner; the fast corner read 0.271 ns and 1.238 ns. The final databases of signoff-10 and signoff-12 read 0.394 ns and 2.639 ns. The tree builder still clusters the sparse ring clock loosely, and it hangs a few registers on nets of the upper levels, so leaves that span more than 600 um are split and such registers move behind buffers of their own (runs signoff-10 and signoff-12). The split runs at global route, before the detailed route, so that the nets that lose their registers are routed as trunk. The trunk is routed on Metal4 and Metal5 only when it is routed alone first (run route-5), which is the flow's default route. The ECO passes keep the trunk's wires by clearing its guides before each of their detailed routes. In the trial route-7 the split's buffer for one register, ``u_input_path.u_handoff.pm_write_data[13]``, stood above ``pm1`` while its driver stood below it, so the buffer's input wire became trunk wire round the SRAM, and the register read 3.078 ns, 0.39 ns after every other sink. The buffer of a moved register therefore stands beside its driver, which took the skew on global-route parasitics from 0.502 ns to 0.238 ns (run route-8).
+
+Release 1.2 (run signoff-17, commit 0158076) is the first build with all of these. Its trunk step routed the 660 trunk nets alone with 0 router violations, and every later antenna repair kept their wires, so the final database had 0 trunk shapes below Metal4. Over all 8,963 ``core_clk`` sinks the clock script read 0.424 ns of skew and 2.676 ns of insertion delay at the slow corner, and 0.291 ns and 1.265 ns at the fast corner. The clock script still marks 32 gates whose sinks lie across an SRAM or more than 300 um apart: the column gate, whose zones each have a tree of their own, and 31 gates whose registers lie along the lane channel in one zone. Their sinks' arrivals lie within the skew above (the column gate's from 2.463 to 2.628 ns), so no gate is copied or fenced. A rebuild of the same flow files (run signoff-18) read 0.428 ns and 2.685 ns. On that rebuild the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter, so a skew of 0.238 ns at global route became 0.448 ns routed and 0.428 ns after the ECO passes (run clock-5). With the trunk routed first, the global-route skew must therefore stay near 0.28 ns for a routed skew of 0.5 ns.
 
 Manufacturability rules
 -----------------------
