@@ -512,6 +512,24 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      - 0 (862 rules), LVS clean
      - skew 0.424 ns and insertion 2.676 ns slow, 0.291 and 1.265 ns fast; 0 trunk, 0 padding, 0 reserved; cell area 989,811
+   * - signoff-18
+     - c513d35
+     - make signoff in a clean clone, the flow files of release 1.2; build and every summary step passed, the machine shut down during the sign-off command's DRC
+     - +0.056
+     -
+     - +0.047
+     -
+     - 0 router violations
+     - skew 0.428 ns and insertion 2.685 ns slow; 0 trunk, 0 padding, 0 reserved; design area 2,421,994 with SRAMs, 56.5%; 47,727 placed: 24,935 logic, 9,031 flops, 38 clock gates, 3,296 ties, 6,016 buffers, 1,017 hold delay, 2,952 clock, 442 antenna diodes; no verdict
+   * - clock-5
+     - c513d35
+     - clock script on signoff-18's tree, global-route and routed stages, with every sink's arrival, fitted stage against stage
+     -
+     -
+     -
+     -
+     -
+     - skew 0.298, 0.238, 0.448 and 0.428 ns by stage; routed = 1.321 x global route - 0.509 ns, scatter 0.060 ns
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

@@ -14,9 +14,9 @@ The picture shows the final database of run signoff-17, the build of release 1.2
 | Hold, both corners, extracted | met | +0.038 ns at the fast corner, +0.133 ns at the slow corner, in both modes | [signoff-17](runs/signoff-17.rst) |
 | Decoded throughput, 4320 bits, rate 1/2, 8 iterations | 35 Mb/s (at most 14,565 cycles a block) | 46.0 Mb/s (`block_cycles` 11,079) | [signoff-17](runs/signoff-17.rst), bench run `workload` |
 | Check-node lanes | 12 to 20, planned 20 | 20 | [synth-1](runs/synth-1.rst) |
-| Size | about 31,000 placed cells | 47,492 placed cells and 10 SRAMs, above the estimate (see Size) | [signoff-8](runs/signoff-8.rst) |
-| Outline | the die frozen at RTL freeze | 2,556.48 x 1,704.78 um, 56.3% utilization routed | [signoff-8](runs/signoff-8.rst) |
-| Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database | [signoff-8](runs/signoff-8.rst) |
+| Size | about 31,000 placed cells | 47,727 placed cells and 10 SRAMs, above the estimate (see Size) | [signoff-18](runs/signoff-18.rst) |
+| Outline | the die frozen at RTL freeze | 2,556.48 x 1,704.78 um, 56.5% utilization routed | [signoff-18](runs/signoff-18.rst) |
+| Keep-out, pins, macros, reserved Metal5 tracks, chains | as the plan | every item of the floorplan check passes on the run's placed database | [signoff-17](runs/signoff-17.rst) |
 | Bench coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | [signoff-17](runs/signoff-17.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | [signoff-17](runs/signoff-17.rst) |
 | Clock slew | 150 ps | 96.7 ps on the worst register clock pin at the typical corner in release 1.2; 79.1 ps in release 1.1 | [signoff-17](runs/signoff-17.rst), [signoff-8](runs/signoff-8.rst) |
@@ -28,11 +28,11 @@ The picture shows the final database of run signoff-17, the build of release 1.2
 | Rule report: clock trunk layers, padding, reserved tracks | zero | 0 trunk shapes below Metal4 outside 2 um of a pin, 0 padding, 0 reserved-track shapes in release 1.2; 1,017 trunk shapes in release 1.1 (failed), 154 in the trial route-7 and 55 in signoff-16 | [signoff-17](runs/signoff-17.rst), [signoff-8](runs/signoff-8.rst), [route-7](runs/route-7.rst), [signoff-16](runs/signoff-16.rst) |
 | DRC and LVS | clean | DRC 0 markers with the kit's 862 rules (density not checked); LVS clean | [signoff-17](runs/signoff-17.rst) |
 
-The figures come from one `make signoff` run in a clean clone of commit 0158076 (run signoff-17), the build of release 1.2, where the sign-off command's verdict was SIGNOFF PASS, and the same build judged with `--release`, also SIGNOFF PASS. The size, outline and keep-out rows still give release 1.1's run signoff-8, since the cell count by class and the floorplan figures were not read off signoff-17. The fast-corner clock figures come from the clock script run on signoff-17's final database after the run.
+The figures come from one `make signoff` run in a clean clone of commit 0158076 (run signoff-17), the build of release 1.2, where the sign-off command's verdict was SIGNOFF PASS, and the same build judged with `--release`, also SIGNOFF PASS. The size and outline rows give run signoff-18, a rebuild of release 1.2's flow files in a clean clone of commit c513d35, since signoff-17's databases were not kept for the count by class; the sign-off command's verdict on signoff-18 was cut off when the machine was shut down during its DRC, after every other group had passed. The fast-corner clock figures come from the clock script run on signoff-17's final database after the run.
 
 ## Status
 
-Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (56 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) and release 1.2 (run signoff-17) are signed off by the sign-off command.
+Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (63 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) and release 1.2 (run signoff-17) are signed off by the sign-off command.
 
 Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to clock-4). Placement keeps the channel between `cm0` and `cm2` empty, the output unit's column gate drives one buffer for each zone of its registers, and far leaf buffers move to their sinks. On the final databases of signoff-10 and signoff-12 the clock script read 0.394 ns of skew and 2.639 ns of insertion delay over every `core_clk` sink, against 0.855 ns and 2.505 ns in release 1.1, within the aims of 0.5 ns and 2.8 ns. Neither run has a verdict. The sign-off command failed both on clock slew at the typical corner, first on ring clock registers behind a leaf buffer set halfway between register groups 843 um apart, then on a `core_clk` register hung alone on a tree net of six buffers. The ECO passes now split clock leaves that span more than 600 um and move registers off nets that also drive clock cells. In signoff-12 one net made by that split got no wire, which the routing, LVS and parasitics checks caught. Each ECO pass now guides and routes any net left without wire and stops if one stays open. The ECO passes also count fanout as the sign-off command does, without antenna diodes, which ends the idle antenna rounds of signoff-9.
 
@@ -45,6 +45,8 @@ The bench bounds the carrier stalls of every code by the writer's rate that the 
 The detailed router does not repeat its ECO route at a pinned thread count, even with the machine idle, although its input is bit-identical (run repeat-1). A rebuild at the same commit can therefore give other routed figures, and these notes quote each named run's own figures.
 
 Since route-7 the trunk step routes a trunk net in violation again over the box of its pins on Metal4 and Metal5 before it hands the net to the main route (run route-9), and every antenna repair after the trunk step sets the trunk's wires aside and attaches them again after it (run route-10), since the repair took the wires of trunk nets it did not repair. Signoff-16 (commit 9c1cb42), which had the first fix and not the second, counted 55 trunk shapes after its ECO's antenna rounds, and the machine was shut down before its command gave a verdict. Signoff-17 (commit 0158076), with both, kept all 660 trunk wires unchanged through the ECO passes and gave SIGNOFF PASS with every step of the summary passing: 0.424 ns of skew and 2.676 ns of insertion delay over every `core_clk` sink at the slow corner, and 0, 0 and 0 in the rule report. It is release 1.2.
+
+After release 1.2 an eighth reading of the review table, of the trunk step's retry and the set-aside antenna repair, found faults on paths that neither signoff-17 nor signoff-18 took: a trunk net handed to the main route lost its wire in the set-aside repair, the trunk step's own antenna repair built wires for every other net from their global guides, and a router error or an open net in the trunk route was not raised with all guides restored (findings 57 to 63). Commit 90d0922 fixes them, with tests on copies of signoff-18's databases. Signoff-18, a rebuild of release 1.2's flow files, read 0.428 ns of skew and 2.685 ns of insertion delay, and its sign-off command was cut off during DRC. On that rebuild the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter (run clock-5): with the trunk routed first, a global-route skew near 0.28 ns gives 0.5 ns routed. The main detailed route did not repeat between signoff-17 and signoff-18 on the same thread count (13 and 11 antenna violations after its first round).
 
 Open:
 
@@ -65,7 +67,7 @@ Release 1.0 was built and judged by one `make signoff` run in a clean clone of c
 
 ## Size
 
-The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-8 it holds 47,492 placed cells and 10 SRAMs, by a count whose script was not kept: 25,496 logic cells, 9,031 scan flops, 38 clock gates, 3,301 tie cells, 6,144 buffers, 1,172 hold delay cells, 1,988 clock buffers, 312 antenna diodes. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation. `scripts/cell_classes.tcl` counts a database by class. It gives signoff-8's final database 47,459 placed cells and signoff-10's 47,720, with 2,937 cells on the clock network and 452 antenna diodes (table in signoff-10).
+The plan's first estimate was about 31,000 placed cells, and the block is above it. In signoff-18, the rebuild of release 1.2's flow files, it holds 47,727 placed cells and 10 SRAMs by `scripts/cell_classes.tcl`: 24,935 logic cells, 9,031 scan flops, 38 clock gates, 3,296 tie cells, 6,016 buffers, 1,017 hold delay cells, 2,952 clock buffers and delay cells on the clock network, 442 antenna diodes. Release 1.1 (signoff-8) held 47,492, by a count whose script was not kept, with 1,988 cells on the clock network: the clock network has grown by 964 cells with the hand-built upper tree, its zone buffers and the trim, while the buffers and hold delay cells fell by 283. Synthesis alone gives 34,017 cells for the estimate's 25,000, because the lanes' FIFOs and arithmetic are larger than planned (run synth-1). The kit has no flop without a reset pin, so flops without a reset hold tied pins, which share tie cells up to eight within 60 um, and each tied SRAM pin keeps a tie cell of its own (2,034). The fanout limit of 8 also holds on the clock and reset trees. The plan's size section gives the derivation. `scripts/cell_classes.tcl` counts a database by class. It gives signoff-8's final database 47,459 placed cells and signoff-10's 47,720, with 2,937 cells on the clock network and 452 antenna diodes (table in signoff-10).
 
 ## RTL freeze
 
