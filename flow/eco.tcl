@@ -247,7 +247,7 @@ proc keep_trunk_wires {} {
     try {
         route_trunk_alone $open $report
     } trap TRUNK_OPEN message {
-        progress "trunk route: $message"
+        progress $message
     }
     set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
     set channel [open $report]

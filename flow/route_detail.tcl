@@ -52,8 +52,9 @@ if {$step eq "trunk"} {
     if {[llength $retried]} {
         try {
             set markers [route_trunk_alone $retried $flow_dir/reports/8_route_trunk_drc.rpt]
-        } trap TRUNK_OPEN message {
-            puts "route: $message"
+        } trap TRUNK_OPEN {message options} {
+            puts $message
+            set markers [lindex [dict get $options -errorcode] 1]
         }
         set faulty [trunk_faults $flow_dir/reports/8_route_trunk_drc.rpt]
         set left [lmap net $retried {
@@ -94,7 +95,9 @@ if {$step eq "trunk"} {
         if {$round == 3} { error "antennas: $violations violations left on the trunk after two repairs" }
         remove_fillers
         set aside [set_guides_aside $routed]
+        set status [trunk_cell_status $trunk]
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        puts "antennas: [restore_cell_status $status] trunk cells given back their status"
         restore_guides $aside
         detailed_placement
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

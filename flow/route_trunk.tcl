@@ -48,7 +48,8 @@ proc set_guides_aside {nets} {
 
 # Route trunk nets alone on Metal4 and Metal5
 # Returns the router's violation count. The other nets get their guides back before any error goes on,
-# and trunk nets left without wire raise an error with the code TRUNK_OPEN, which callers may catch.
+# and trunk nets left without wire raise an error with the code {TRUNK_OPEN count}, which callers may
+# catch and take the violation count from.
 proc route_trunk_alone {nets report} {
     set aside [set_guides_aside $nets]
     set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
@@ -60,7 +61,9 @@ proc route_trunk_alone {nets report} {
     close $channel
     set unrouted [llength [lmap net $nets { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
     puts "trunk route: [llength $nets] nets routed alone, $markers router violations, $unrouted nets without wire"
-    if {$unrouted} { return -code error -errorcode TRUNK_OPEN "trunk route: $unrouted trunk nets left without wire" }
+    if {$unrouted} {
+        return -code error -errorcode [list TRUNK_OPEN $markers] "trunk route: $unrouted trunk nets left without wire"
+    }
     return $markers
 }
 
@@ -101,28 +104,60 @@ proc trunk_faults {report} {
     return $faulty
 }
 
+# Placement status of the trunk's cells
+proc trunk_cell_status {trunk} {
+    set status {}
+    foreach net $trunk {
+        foreach iterm [$net getITerms] { dict set status [$iterm getInst] [[$iterm getInst] getPlacementStatus] }
+    }
+    return $status
+}
+
+# Give trunk cells back the status they had
+# repair_antennas leaves the cells whose gates it protects PLACED, and a FIRM trunk cell set so could be
+# moved by the next legalization from under its trunk wire (review finding 66).
+proc restore_cell_status {status} {
+    set restored 0
+    dict for {inst old} $status {
+        if {[$inst getPlacementStatus] eq $old} continue
+        $inst setPlacementStatus $old
+        incr restored
+    }
+    return $restored
+}
+
 # Repair antennas with the trunk's wires set aside
 # In route-7's first ECO pass, repair_antennas removed the wires of six trunk nets that it did not
 # repair: each had a new diode placed against one of its buffers, none a diode of its own (run route-10).
-# A trunk net has no guides, so the router left it without wire. The wires of trunk nets without guides,
-# which the trunk step laid and no later route touches, are detached for the repair and attached again
-# after it, unchanged; on route-10's database all 660 came back with the same shapes, and none was lost
-# by the placement and incremental route after it. Their antennas are repaired in the trunk step, which
-# ends with none. A trunk net with guides was handed to the main route or rerouted by an ECO pass, and
-# is repaired with the other nets. The repair builds wires from guides, so a set-aside net with guides
-# would come back with a second wire (review finding 57).
+# A trunk net has no guides, so the router left it without wire. The wires of trunk nets without guides
+# and without an antenna violation are detached for the repair and attached again after it, unchanged;
+# on route-10's database all 660 came back with the same shapes, and none was lost by the placement and
+# incremental route after it. A trunk net with guides was handed to the main route or rerouted by an ECO
+# pass, and is repaired with the other nets. The repair builds wires from guides, so a set-aside net with
+# guides would come back with a second wire (review finding 57). The ECO clears the guides of every
+# wired trunk net, those that the main route laid too, so a trunk net without guides but in violation is
+# guided over the box of its pins on Metal4 and Metal5 and repaired with the rest, and the next route
+# lays it again if the repair takes its wire (review finding 65).
 proc repair_antennas_beside_trunk {args} {
     lassign [trace_clock_trunk] trunk
     set aside {}
     set routed 0
+    set guided 0
     foreach net $trunk {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         if {[llength [$net getGuides]]} { incr routed; continue }
+        if {[ant::check_net_violation [$net getName]]} {
+            guide_trunk_net $net
+            incr guided
+            continue
+        }
         $wire detach
         dict set aside $net $wire
     }
+    set status [trunk_cell_status $trunk]
     set code [catch {repair_antennas {*}$args} result options]
+    set restored [restore_cell_status $status]
     set doubled {}
     dict for {net wire} $aside {
         if {[$net getWire] ne "NULL"} {
@@ -132,7 +167,8 @@ proc repair_antennas_beside_trunk {args} {
         $wire attach $net
     }
     if {[llength $doubled]} { error "trunk nets got a wire during the antenna repair: [join [lrange $doubled 0 9] { }]" }
-    puts "antennas: repaired with the wires of [dict size $aside] trunk nets set aside, $routed routed trunk nets repaired with the rest"
+    puts "antennas: repaired with the wires of [dict size $aside] trunk nets set aside, $routed routed trunk nets\
+        and $guided guided again for a violation repaired with the rest, $restored trunk cells given back their status"
     return -options $options $result
 }
 
