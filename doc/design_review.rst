@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. Findings 57 to 63 came from an eighth reading, of commits 9c1cb42, 9e0baf2 and 0158076 (the trunk step's retry over the box of a net's pins, and the trunk's wires set aside in every antenna repair), by a reader who had no part in them, against the records of route-9, route-10 and signoff-17 and with test sessions on copies of signoff-18's databases. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. Findings 57 to 63 came from an eighth reading, of commits 9c1cb42, 9e0baf2 and 0158076 (the trunk step's retry over the box of a net's pins, and the trunk's wires set aside in every antenna repair), by a reader who had no part in them, against the records of route-9, route-10 and signoff-17 and with test sessions on copies of signoff-18's databases. Findings 64 to 66 came from a ninth reading, of commit 90d0922 (the fixes of findings 57 to 62), by a reader who had no part in it, with test sessions on copies of signoff-19's databases. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -301,12 +301,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - The trunk step's own antenna repair runs while only the trunk has wire, and it built a wire from the global guides of every other net: on a copy of signoff-18's ``8_route_trunk.odb`` one call placed no diode and the nets with wire went from 660 to 42,817. The step runs only when the trunk route leaves an antenna violation, which no recorded build has had.
      - high
      - Fixed at commit 90d0922. The other nets' guides stand aside for that repair and come back after it.
-     - The same case on the fixed script: 660 nets with wire before and after. The repair with a real violation has not run.
+     - The same case on the fixed script: 660 nets with wire before and after. With the antenna ratio lowered to 50 on a copy of signoff-19's ``7_groute.odb``, the step repaired 6 violations and then 1, and every reroute left 660 nets with wire and 0 router violations.
    * - 59
      - After the trunk step, every repair sets the trunk's wires aside, so an antenna violation left on a trunk net by the trunk step's last reroute could never be repaired, and the later rounds would each cost a detailed route.
      - medium
      - Fixed at commit 90d0922. The trunk step checks its antennas after its last reroute too and stops the build on any violation left on the trunk.
-     - None; the stop was not provoked. signoff-18's trunk step read 0 violations.
+     - The lowered-ratio test above: 1 violation stayed after two repairs, and the step stopped with an error without saving.
    * - 60
      - The retry's ``catch`` also took router errors, after which the other nets' guides were never put back and the stage was saved.
      - medium
@@ -315,8 +315,8 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 61
      - After a retry the trunk step printed the first route's violation count (33 for route-9's net, where the retry read 0).
      - low
-     - Fixed at commit 90d0922: the stage prints the retry's count.
-     - None; a retry has not run in a build since.
+     - Fixed at commit 90d0922 where the retry routes every net, and at commit 70403f7 where it leaves one open (finding 64).
+     - A test session with a stubbed router (finding 64).
    * - 62
      - The ECO counted and compared the trunk as traced at the start of the pass, so a leaf that the pass turned into a trunk net was left out of the pass's count while the rule report counts it.
      - low
@@ -327,3 +327,18 @@ The plan was reviewed before design work by readers who had only the requirement
      - low
      - Kept. The README and the records say that a rebuild can give other routed figures, and each document quotes its own run.
      - Runs signoff-17, signoff-18 and repeat-1.
+   * - 64
+     - When the retry left a trunk net without wire, ``TRUNK_OPEN`` was raised before the retry's count was kept, so the stage still printed the first route's count. A stubbed router that wrote 3 violations and then 1, and left the net open, made the stage print 3.
+     - low
+     - Fixed at commit 70403f7: the error code carries the count, and the retry takes it from there.
+     - The same stub on the fixed script, on a copy of signoff-19's ``7_groute.odb``: the stage printed 1.
+   * - 65
+     - The ECO clears the guides of every wired trunk net before each route, those that the main route or a pass laid too. From then on the set-aside repair took such a net for one laid by the trunk step and set it aside, so its antenna violations were counted in every later round and never repaired. On a copy of signoff-19's ``8_route_first.odb`` with the ratio lowered to 50, a trunk net in that state kept its violation and got no diode.
+     - medium
+     - Fixed at commit 70403f7. A trunk net without guides that ``check_net_violation`` flags is guided over the box of its pins on Metal4 and Metal5 and repaired with the other nets, and the next route lays it again.
+     - The same case on the fixed script: 6 such nets were guided and repaired, the net under test got 3 diodes and no violation, and the other 654 wires were set aside and attached again.
+   * - 66
+     - ``repair_antennas`` leaves the cells whose gates it protects PLACED. In the trunk step these are FIRM trunk cells, which the next legalization could move from under their trunk wires. With the ratio lowered to 50 on a copy of signoff-19's ``8_route_trunk.odb``, 8 of 2,394 trunk cells became PLACED. None moved in that test.
+     - low
+     - Fixed at commit 70403f7. Every repair beside the trunk records the trunk cells' placement status and gives it back after the repair.
+     - The same case on the fixed script: 2,394 trunk cells FIRM after the repair and after legalization.
