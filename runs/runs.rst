@@ -530,6 +530,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      -
      - skew 0.298, 0.238, 0.448 and 0.428 ns by stage; routed = 1.321 x global route - 0.509 ns, scatter 0.060 ns
+   * - signoff-19
+     - 16f960b
+     - make signoff in a clean clone, the flow of commit 90d0922 (findings 57 to 62 fixed): SIGNOFF PASS (29 passed)
+     - +0.058
+     - 0.00
+     - +0.047
+     -
+     - 0 (862 rules), LVS clean
+     - skew 0.428 ns and insertion 2.685 ns slow, 0.308 and 1.284 ns fast; 0 trunk, 0 padding, 0 reserved; cell area 989,126; 47,727 placed
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

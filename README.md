@@ -32,7 +32,7 @@ The figures come from one `make signoff` run in a clean clone of commit 0158076 
 
 ## Status
 
-Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (63 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) and release 1.2 (run signoff-17) are signed off by the sign-off command.
+Closed: the interface specification with the outcome of every meeting of requests, the plan and its review table (66 findings), the bit-exact reference model with the code tables, the full RTL with all ten SRAMs, the self-checking bench (12 runs, all pass), coverage and mutants, constraints for `func` and `shift`, and the flow from synthesis to the GDS with up to four scripted ECO passes, the views and the hand-off folder. Release 1.1 (run signoff-8) and release 1.2 (run signoff-17) are signed off by the sign-off command.
 
 Since release 1.1 the flow builds the upper clock tree by hand (runs clock-1 to clock-4). Placement keeps the channel between `cm0` and `cm2` empty, the output unit's column gate drives one buffer for each zone of its registers, and far leaf buffers move to their sinks. On the final databases of signoff-10 and signoff-12 the clock script read 0.394 ns of skew and 2.639 ns of insertion delay over every `core_clk` sink, against 0.855 ns and 2.505 ns in release 1.1, within the aims of 0.5 ns and 2.8 ns. Neither run has a verdict. The sign-off command failed both on clock slew at the typical corner, first on ring clock registers behind a leaf buffer set halfway between register groups 843 um apart, then on a `core_clk` register hung alone on a tree net of six buffers. The ECO passes now split clock leaves that span more than 600 um and move registers off nets that also drive clock cells. In signoff-12 one net made by that split got no wire, which the routing, LVS and parasitics checks caught. Each ECO pass now guides and routes any net left without wire and stops if one stays open. The ECO passes also count fanout as the sign-off command does, without antenna diodes, which ends the idle antenna rounds of signoff-9.
 
@@ -46,12 +46,12 @@ The detailed router does not repeat its ECO route at a pinned thread count, even
 
 Since route-7 the trunk step routes a trunk net in violation again over the box of its pins on Metal4 and Metal5 before it hands the net to the main route (run route-9), and every antenna repair after the trunk step sets the trunk's wires aside and attaches them again after it (run route-10), since the repair took the wires of trunk nets it did not repair. Signoff-16 (commit 9c1cb42), which had the first fix and not the second, counted 55 trunk shapes after its ECO's antenna rounds, and the machine was shut down before its command gave a verdict. Signoff-17 (commit 0158076), with both, kept all 660 trunk wires unchanged through the ECO passes and gave SIGNOFF PASS with every step of the summary passing: 0.424 ns of skew and 2.676 ns of insertion delay over every `core_clk` sink at the slow corner, and 0, 0 and 0 in the rule report. It is release 1.2.
 
-After release 1.2 an eighth reading of the review table, of the trunk step's retry and the set-aside antenna repair, found faults on paths that neither signoff-17 nor signoff-18 took: a trunk net handed to the main route lost its wire in the set-aside repair, the trunk step's own antenna repair built wires for every other net from their global guides, and a router error or an open net in the trunk route was not raised with all guides restored (findings 57 to 63). Commit 90d0922 fixes them, with tests on copies of signoff-18's databases. Signoff-18, a rebuild of release 1.2's flow files, read 0.428 ns of skew and 2.685 ns of insertion delay, and its sign-off command was cut off during DRC. On that rebuild the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter (run clock-5): with the trunk routed first, a global-route skew near 0.28 ns gives 0.5 ns routed. The main detailed route did not repeat between signoff-17 and signoff-18 on the same thread count (13 and 11 antenna violations after its first round).
+After release 1.2 an eighth reading of the review table, of the trunk step's retry and the set-aside antenna repair, found faults on paths that neither signoff-17 nor signoff-18 took: a trunk net handed to the main route lost its wire in the set-aside repair, the trunk step's own antenna repair built wires for every other net from their global guides, and a router error or an open net in the trunk route was not raised with all guides restored (findings 57 to 63). Commit 90d0922 fixes them, with tests on copies of signoff-18's databases. Signoff-18, a rebuild of release 1.2's flow files, read 0.428 ns of skew and 2.685 ns of insertion delay, and its sign-off command was cut off during DRC. Signoff-19, a clean-clone `make signoff` of commit 16f960b with those fixes, gave SIGNOFF PASS with every step of the summary passing, and repeated signoff-18's routed figures (0.428 ns and 2.685 ns, 47,727 placed cells, 0 trunk shapes). A ninth reading, of commit 90d0922, found three more faults on paths that no build has taken (findings 64 to 66): a trunk net that the main route or an ECO pass laid was set aside from every later antenna repair, repairs left trunk cells free to move, and an open net after the retry kept the first route's count. Commit 70403f7 fixes them, with tests on copies of signoff-19's databases. On that rebuild the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter (run clock-5): with the trunk routed first, a global-route skew near 0.28 ns gives 0.5 ns routed. The main detailed route did not repeat between signoff-17 and signoff-18 on the same thread count (13 and 11 antenna violations after its first round).
 
 Open:
 
 - The clock script lists 32 clock gates whose sinks lie across an SRAM or more than 300 um apart, among them the output unit's column gate (360 sinks). In signoff-17 their sinks' arrivals stay within the skew above (the column gate's from 2.463 to 2.628 ns), so none was split or given a placement region.
-- The command's own `clock_skew_ns` figure in signoff-17 is 0.536 ns, measured on the timing views, where the clock script reads 0.424 ns over all sinks. The command passed it; the two measures were not reconciled.
+- The command's own `clock_skew_ns` figure is 0.536 ns in signoff-17 and 0.641 ns in signoff-19, where the clock script reads 0.424 ns and 0.428 ns over all sinks. The command sets no limit on that figure, and what it measures was not traced. OpenSTA's `report_clock_skew` reads 1.52 ns on signoff-19, because it pairs register clock pins with the column gate's clock pin and adds the clock uncertainty. The specification's measure is the spread of arrivals over every sink, which is what the clock script reports.
 
 A stricter form of the kit's antenna deck, which gives no credit for a diode on the net, run outside the flow on the GDS of signoff-7 and signoff-8, marks two gates at ratios of 200.5 to 201.4 against its 200: one inside the posterior memory `pm2` and the input of one output buffer. The sign-off command's antenna check and the kit's deck as it stands pass both. They are not repaired.
 
