@@ -38,7 +38,7 @@ The LEF abstract gives every pin's exact shape.
 
 The block's tracks have a pitch of 0.48 um on the vertical layers (Metal2, Metal4) and 0.42 um on the horizontal ones (Metal3, Metal5), counted from the die's lower-left corner. Every fifth Metal5 track of that grid, at y = 0, 2.1, 4.2 um and so on from the die's lower edge, is reserved for the chip's feedthroughs and carries no block shape, supply straps and via pads included. You can route Metal5 feedthroughs east to west across the whole block on those 812 tracks. The abstract leaves a corridor of 0.62 um free along each of them, and the hand-off gives the same tracks as routing blockages for the chip's router (see the views below).
 
-The block's supply pins are 28 ``VDD`` and 28 ``VSS`` TopMetal1 straps across the core. Connect them from TopMetal2 with vias only. The static IR drop inside the block, fed over those pins, is at most 0.26% of the supply per rail (run signoff-8) against a budget of 3%. The chip's own grid drop adds to it, so the chip's budget for its part must leave room for the block's figure.
+The block's supply pins are 28 ``VDD`` and 28 ``VSS`` TopMetal1 straps across the core. Connect them from TopMetal2 with vias only. The static IR drop inside the block, fed over those pins, is at most 0.13% of the supply per rail (run signoff-17, release 1.2; 0.26% in release 1.1) against a budget of 3%. The chip's own grid drop adds to it, so the chip's budget for its part must leave room for the block's figure.
 
 Timing the block
 ----------------
@@ -73,7 +73,7 @@ The block's fanout limit of 8 is met as the sign-off command counts it, with ant
 
 Both resets are asynchronous and active low, and each is released inside the block through a two-stage synchronizer, so you can drive them from any domain. The block bounds each reset input to 8 ns from its pin. Hold ``core_rst_n`` low for at least 80 ns. The only other crossings are the register ring's request and acknowledge, which the block synchronizes itself. You need no constraint between the two clocks beyond treating them as asynchronous.
 
-The block is judged by the sign-off command in two modes. Release 1.1 (run signoff-8) has the command's verdict SIGNOFF PASS; release 1.0 (run signoff-6) is not signed off, since one lane path missed setup by 0.025 ns. The README's release section lists what stays open. In function mode ``test_mode`` and ``scan_en`` are low. In shift mode the tester holds ``test_mode`` and ``scan_en`` high, holds ``core_rst_n`` and ``ring_rst_n`` inactive (high), holds the ring inputs static and samples no function output, and clocks both ``core_clk`` and ``ring_clk`` at 25 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock gate. The SDC of each mode is in the hand-off.
+The block is judged by the sign-off command in two modes. Release 1.2 (run signoff-17) and release 1.1 (run signoff-8) have the command's verdict SIGNOFF PASS; release 1.0 (run signoff-6) is not signed off, since one lane path missed setup by 0.025 ns. The README's release section lists what stays open. In function mode ``test_mode`` and ``scan_en`` are low. In shift mode the tester holds ``test_mode`` and ``scan_en`` high, holds ``core_rst_n`` and ``ring_rst_n`` inactive (high), holds the ring inputs static and samples no function output, and clocks both ``core_clk`` and ``ring_clk`` at 25 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock gate. The SDC of each mode is in the hand-off.
 
 Register ring and carriers
 --------------------------
@@ -124,4 +124,4 @@ The chip's antenna check sees the block only through the abstract, so each signa
 
 The timing models carry no on-chip variation and only the latest clock-to-output delay of each output, so output hold read from them is optimistic. Time the chip with propagated clocks, because with ideal clocks at the top the models' arcs lose the block's insertion delay. The models follow function mode, so they have no scan arcs.
 
-The hand-off reads its views back in a fresh session and fails on a mismatch. In runs signoff-6, signoff-7 and signoff-8 it passed every check. The abstract's 154 pins agreed with the routed DEF in name, direction, layer, edge and position, the 812 reserved tracks were free in the abstract, and both blockage files agreed with the DEF's 816 blockages. Both timing models' ports agreed with the abstract's pins, and every budgeted port had a path through each model. Timed in a small top level against the port budgets, counted from the registers' mean clock arrival (1.795 ns for ``core_clk`` at the slow corner and 0.845 ns at the fast one in signoff-8, 1.794 ns and 0.845 ns before), no interface missed its budget at either corner. The GDS referenced the same ten SRAMs that the DEF places. From signoff-8 on, the read-back also recomputes each signal pin's gate and diffusion areas from the DEF's nets and the kit's views, and matched all 152 with the abstract; it does not recompute the metal areas.
+The hand-off reads its views back in a fresh session and fails on a mismatch. It passed every check in runs signoff-6, signoff-7 and signoff-8, and in signoff-17 (release 1.2) and signoff-19. The abstract's 154 pins agreed with the routed DEF in name, direction, layer, edge and position, the 812 reserved tracks were free in the abstract, and both blockage files agreed with the DEF's 816 blockages. Both timing models' ports agreed with the abstract's pins, and every budgeted port had a path through each model. Timed in a small top level against the port budgets, counted from the registers' mean clock arrival (1.795 ns for ``core_clk`` at the slow corner and 0.845 ns at the fast one in signoff-8, 1.794 ns and 0.845 ns before), no interface missed its budget at either corner. The GDS referenced the same ten SRAMs that the DEF places. From signoff-8 on, the read-back also recomputes each signal pin's gate and diffusion areas from the DEF's nets and the kit's views, and matched all 152 with the abstract; it does not recompute the metal areas.
