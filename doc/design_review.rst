@@ -341,4 +341,4 @@ The plan was reviewed before design work by readers who had only the requirement
      - ``repair_antennas`` leaves the cells whose gates it protects PLACED. In the trunk step these are FIRM trunk cells, which the next legalization could move from under their trunk wires. With the ratio lowered to 50 on a copy of signoff-19's ``8_route_trunk.odb``, 8 of 2,394 trunk cells became PLACED. None moved in that test.
      - low
      - Fixed at commit 70403f7. Every repair beside the trunk records the trunk cells' placement status and gives it back after the repair.
-     - The same case on the fixed script: 2,394 trunk cells FIRM after the repair and after legalization.
+     - The same case on the fixed script: 2,394 trunk cells FIRM after the repair and after legalization. The whole trunk step with the ratio lowered gave back the status of 8 cells after its first repair and 1 after its second.
