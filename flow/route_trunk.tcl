@@ -137,9 +137,21 @@ proc restore_cell_status {status} {
 # guides would come back with a second wire (review finding 57). The ECO clears the guides of every
 # wired trunk net, those that the main route laid too, so a trunk net without guides but in violation is
 # guided over the box of its pins on Metal4 and Metal5 and repaired with the rest, and the next route
-# lays it again if the repair takes its wire (review finding 65).
+# lays it again if the repair takes its wire (review finding 65). The nets in violation are read from a
+# report of check_antennas, because ant::check_net_violation crashed (signal 11) in an ECO session that
+# had not yet run check_antennas.
 proc repair_antennas_beside_trunk {args} {
     lassign [trace_clock_trunk] trunk
+    set report [file join $::env(FLOW_DIR) reports trunk_antenna_check.rpt]
+    set count [check_antennas -report_file $report]
+    if {![string is integer -strict $count]} { error "check_antennas gave no count" }
+    set channel [open $report]
+    set violating {}
+    foreach {match name} [regexp -all -line -inline {^Net: (\S+)} [read $channel]] {
+        dict set violating [string map {\\ {}} $name] 1
+    }
+    close $channel
+    if {[dict size $violating] != $count} { error "antenna report names [dict size $violating] nets for $count violations" }
     set aside {}
     set routed 0
     set guided 0
@@ -147,7 +159,7 @@ proc repair_antennas_beside_trunk {args} {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         if {[llength [$net getGuides]]} { incr routed; continue }
-        if {[ant::check_net_violation [$net getName]]} {
+        if {[dict exists $violating [string map {\\ {}} [$net getName]]]} {
             guide_trunk_net $net
             incr guided
             continue
