@@ -335,8 +335,8 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 65
      - The ECO clears the guides of every wired trunk net before each route, those that the main route or a pass laid too. From then on the set-aside repair took such a net for one laid by the trunk step and set it aside, so its antenna violations were counted in every later round and never repaired. On a copy of signoff-19's ``8_route_first.odb`` with the ratio lowered to 50, a trunk net in that state kept its violation and got no diode.
      - medium
-     - Fixed at commit 70403f7. A trunk net without guides that ``check_net_violation`` flags is guided over the box of its pins on Metal4 and Metal5 and repaired with the other nets, and the next route lays it again.
-     - The same case on the fixed script: 6 such nets were guided and repaired, the net under test got 3 diodes and no violation, and the other 654 wires were set aside and attached again.
+     - Fixed at commit c7c5aea. A trunk net without guides that a ``check_antennas`` report names is guided over the box of its pins on Metal4 and Metal5 and repaired with the other nets, and the next route lays it again. The first fix, at commit 70403f7, asked ``ant::check_net_violation`` instead, which crashed in the first ECO pass of run signoff-20.
+     - The same case on the script of commit 70403f7: 6 such nets were guided and repaired, the net under test got 3 diodes and no violation, and the other 654 wires were set aside and attached again. On the script of commit c7c5aea, in a fresh session as the ECO calls it, the same 6 nets were guided and repaired, and under the kit's rules all 660 wires were set aside.
    * - 66
      - ``repair_antennas`` leaves the cells whose gates it protects PLACED. In the trunk step these are FIRM trunk cells, which the next legalization could move from under their trunk wires. With the ratio lowered to 50 on a copy of signoff-19's ``8_route_trunk.odb``, 8 of 2,394 trunk cells became PLACED. None moved in that test.
      - low

@@ -539,6 +539,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      - 0 (862 rules), LVS clean
      - skew 0.428 ns and insertion 2.685 ns slow, 0.308 and 1.284 ns fast; 0 trunk, 0 padding, 0 reserved; cell area 989,126; 47,727 placed
+   * - signoff-20
+     - 2312f9f
+     - make signoff in a clean clone with the fixes of findings 64 to 66: the first ECO pass crashed (signal 11) in ``check_net_violation``
+     -
+     -
+     -
+     -
+     - 13 antenna violations after the main route's first round, 1 after the second
+     - build failed after 2,005 s; no verdict
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
