@@ -326,7 +326,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - signoff-18 rebuilt the flow files of signoff-17 on the same thread count, and its main detailed route found 11 antenna violations after its first round where signoff-17's found 13, although run repeat-1 had recorded one full route repeating bit for bit.
      - low
      - Kept. The README and the records say that a rebuild can give other routed figures, and each document quotes its own run.
-     - Runs signoff-17, signoff-18 and repeat-1.
+     - Runs signoff-17 to signoff-21 and repeat-1. Five clean builds gave two outcomes of the main route: 13 violations after the first round in signoff-17, signoff-20 and signoff-21, and 11 in signoff-18 and signoff-19.
    * - 64
      - When the retry left a trunk net without wire, ``TRUNK_OPEN`` was raised before the retry's count was kept, so the stage still printed the first route's count. A stubbed router that wrote 3 violations and then 1, and left the net open, made the stage print 3.
      - low

@@ -290,7 +290,7 @@ After global routing the flow trims the tree on global-route parasitics: early l
 
 In run clock-4g (commit ec387c5, stopped after detailed routing) the clock script read 0.253 ns of skew and 2.322 ns of insertion delay at global route, and 0.419 ns and 2.534 ns routed and extracted before the ECO passes. Sink by sink, the extracted arrival is 0.986 times the global-route one plus 0.186 ns, with 0.064 ns of scatter, where the tree builder's tree stretched by 1.42 (run clock-3). The tree builder's own tree, in signoff-8, reached 0.855 ns and 2.505 ns. In run signoff-9 (commit 523d867), with far leaf buffers brought to their sinks, the routed block read 0.394 ns and 2.632 ns before the ECO passes, and 0.393 ns and 2.637 ns after the second of them, at the slow corner; the fast corner read 0.271 ns and 1.238 ns. The final databases of signoff-10 and signoff-12 read 0.394 ns and 2.639 ns. The tree builder still clusters the sparse ring clock loosely, and it hangs a few registers on nets of the upper levels, so leaves that span more than 600 um are split and such registers move behind buffers of their own (runs signoff-10 and signoff-12). The split runs at global route, before the detailed route, so that the nets that lose their registers are routed as trunk. The trunk is routed on Metal4 and Metal5 only when it is routed alone first (run route-5), which is the flow's default route. The ECO passes keep the trunk's wires by clearing its guides before each of their detailed routes. In the trial route-7 the split's buffer for one register, ``u_input_path.u_handoff.pm_write_data[13]``, stood above ``pm1`` while its driver stood below it, so the buffer's input wire became trunk wire round the SRAM, and the register read 3.078 ns, 0.39 ns after every other sink. The buffer of a moved register therefore stands beside its driver, which took the skew on global-route parasitics from 0.502 ns to 0.238 ns (run route-8).
 
-Release 1.2 (run signoff-17, commit 0158076) is the first build with all of these. Its trunk step routed the 660 trunk nets alone with 0 router violations, and every later antenna repair kept their wires, so the final database had 0 trunk shapes below Metal4. Over all 8,963 ``core_clk`` sinks the clock script read 0.424 ns of skew and 2.676 ns of insertion delay at the slow corner, and 0.291 ns and 1.265 ns at the fast corner. The clock script still marks 32 gates whose sinks lie across an SRAM or more than 300 um apart: the column gate, whose zones each have a tree of their own, and 31 gates whose registers lie along the lane channel in one zone. Their sinks' arrivals lie within the skew above (the column gate's from 2.463 to 2.628 ns), so no gate is copied or fenced. A rebuild of the same flow files (run signoff-18) read 0.428 ns and 2.685 ns. On that rebuild the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter, so a skew of 0.238 ns at global route became 0.448 ns routed and 0.428 ns after the ECO passes (run clock-5). With the trunk routed first, the global-route skew must therefore stay near 0.28 ns for a routed skew of 0.5 ns.
+Release 1.2 (run signoff-17, commit 0158076) is the first build with all of these. Its trunk step routed the 660 trunk nets alone with 0 router violations, and every later antenna repair kept their wires, so the final database had 0 trunk shapes below Metal4. Over all 8,963 ``core_clk`` sinks the clock script read 0.424 ns of skew and 2.676 ns of insertion delay at the slow corner, and 0.291 ns and 1.265 ns at the fast corner. The clock script still marks 32 gates whose sinks lie across an SRAM or more than 300 um apart: the column gate, whose zones each have a tree of their own, and 31 gates whose registers lie along the lane channel in one zone. Their sinks' arrivals lie within the skew above (the column gate's from 2.463 to 2.628 ns), so no gate is copied or fenced. A rebuild of the same flow files (run signoff-18) read 0.428 ns and 2.685 ns. On that rebuild the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter, so a skew of 0.238 ns at global route became 0.448 ns routed and 0.428 ns after the ECO passes (run clock-5). With the trunk routed first, the global-route skew must therefore stay near 0.28 ns for a routed skew of 0.5 ns. Run signoff-21 built the flow with review findings 57 to 66 fixed and repeated signoff-17's clock figures.
 
 Manufacturability rules
 -----------------------

@@ -36,3 +36,5 @@ Two more copies of the pass, stopped just before the detailed route and run side
 So this OpenROAD's detailed router does not repeat at a pinned thread count in the ECO pass's incremental route, with or without other load. The flow's full detailed route did repeat once: signoff-8 rebuilt signoff-7's ``8_route.odb`` bit for bit on 12 threads. A rebuild at the same commit and thread count can therefore give other routed figures, such as the setup slack and the fanout pins of the ECO passes. The flow keeps its thread count pinned, and the documents quote the release run's own figures. Why the router diverges was not traced.
 
 The full route does not always repeat either. signoff-18 rebuilt the flow files of signoff-17 on 12 threads, and its main detailed route found 11 antenna violations after the first round where signoff-17's found 13, with 0 and 1 after the second (review finding 63). Its global route had given the same clock figures as run route-8 (run clock-5).
+
+Three later clean-clone builds on 12 threads fell into the same two outcomes. signoff-19 repeated signoff-18 (11 violations after the first round, the same trunk wire lengths and clock figures), and signoff-20 and signoff-21 repeated signoff-17 (13 violations). signoff-21 also matched signoff-17's trunk wire lengths, clock figures and slacks. Their flow files differ only in the trunk route's error paths and the antenna repair beside the trunk, whose changed paths none of them took.

@@ -548,6 +548,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      - 13 antenna violations after the main route's first round, 1 after the second
      - build failed after 2,005 s; no verdict
+   * - signoff-21
+     - c7c5aea
+     - make signoff in a clean clone, the flow with findings 57 to 66 fixed: SIGNOFF PASS (29 passed)
+     - +0.093
+     - 0.00
+     - +0.039
+     -
+     - 0 (862 rules), LVS clean
+     - skew 0.424 ns and insertion 2.676 ns slow, 0.289 and 1.263 ns fast; 0 trunk, 0 padding, 0 reserved; cell area 989,830; 47,795 placed
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
