@@ -46,7 +46,7 @@ The detailed router does not repeat its ECO route at a pinned thread count, even
 
 Since route-7 the trunk step routes a trunk net in violation again over the box of its pins on Metal4 and Metal5 before it hands the net to the main route (run route-9), and every antenna repair after the trunk step sets the trunk's wires aside and attaches them again after it (run route-10), since the repair took the wires of trunk nets it did not repair. Signoff-16 (commit 9c1cb42), which had the first fix and not the second, counted 55 trunk shapes after its ECO's antenna rounds, and the machine was shut down before its command gave a verdict. Signoff-17 (commit 0158076), with both, kept all 660 trunk wires unchanged through the ECO passes and gave SIGNOFF PASS with every step of the summary passing: 0.424 ns of skew and 2.676 ns of insertion delay over every `core_clk` sink at the slow corner, and 0, 0 and 0 in the rule report. It is release 1.2.
 
-After release 1.2 an eighth reading of the review table, of the trunk step's retry and the set-aside antenna repair, found faults on paths that neither signoff-17 nor signoff-18 took: a trunk net handed to the main route lost its wire in the set-aside repair, the trunk step's own antenna repair built wires for every other net from their global guides, and a router error or an open net in the trunk route was not raised with all guides restored (findings 57 to 63). Commit 90d0922 fixes them, with tests on copies of signoff-18's databases. Signoff-18, a rebuild of release 1.2's flow files, read 0.428 ns of skew and 2.685 ns of insertion delay, and its sign-off command was cut off during DRC. Signoff-19, a clean-clone `make signoff` of commit 16f960b with those fixes, gave SIGNOFF PASS with every step of the summary passing, and repeated signoff-18's routed figures (0.428 ns and 2.685 ns, 47,727 placed cells, 0 trunk shapes). A ninth reading, of commit 90d0922, found three more faults on paths that no build has taken (findings 64 to 66): a trunk net that the main route or an ECO pass laid was set aside from every later antenna repair, repairs left trunk cells free to move, and an open net after the retry kept the first route's count. Commit 70403f7 fixed them, with tests on copies of signoff-19's databases, but its check of a trunk net's antennas crashed the first ECO pass of signoff-20 (signal 11 in `check_net_violation`, in a session that had not yet run `check_antennas`). Commit c7c5aea reads the nets in violation from a `check_antennas` report instead. Signoff-21, a clean-clone `make signoff` of commit c7c5aea, gave SIGNOFF PASS with every step of the summary passing, and repeated release 1.2's figures: 0.424 ns of skew and 2.676 ns of insertion delay, setup +0.093 ns and fast hold +0.039 ns, and 0 trunk shapes. On that rebuild the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter (run clock-5): with the trunk routed first, a global-route skew near 0.28 ns gives 0.5 ns routed. Five clean builds on the same thread count gave two outcomes of the main detailed route: 13 antenna violations after its first round in signoff-17, signoff-20 and signoff-21, and 11 in signoff-18 and signoff-19, each outcome with its own routed figures (run repeat-1).
+After release 1.2 an eighth reading of the review table, of the trunk step's retry and the set-aside antenna repair, found faults on paths that neither signoff-17 nor signoff-18 took: a trunk net handed to the main route lost its wire in the set-aside repair, the trunk step's own antenna repair built wires for every other net from their global guides, and a router error or an open net in the trunk route was not raised with all guides restored (findings 57 to 62). Commit 90d0922 fixes them, with tests on copies of signoff-18's databases. Signoff-18, a rebuild of release 1.2's flow files, read 0.428 ns of skew and 2.685 ns of insertion delay, and its sign-off command was cut off during DRC. Signoff-19, a clean-clone `make signoff` of commit 16f960b with those fixes, gave SIGNOFF PASS with every step of the summary passing, and repeated signoff-18's routed figures (0.428 ns and 2.685 ns, 47,727 placed cells, 0 trunk shapes). A ninth reading, of commit 90d0922, found three more faults on paths that no build has taken (findings 64 to 66): a trunk net that the main route or an ECO pass laid was set aside from every later antenna repair, repairs left trunk cells free to move, and an open net after the retry kept the first route's count. Commit 70403f7 fixed them, with tests on copies of signoff-19's databases, but its check of a trunk net's antennas crashed the first ECO pass of signoff-20 (signal 11 in `check_net_violation`, in a session that had not yet run `check_antennas`). Commit c7c5aea reads the nets in violation from a `check_antennas` report instead. Signoff-21, a clean-clone `make signoff` of commit c7c5aea, gave SIGNOFF PASS with every step of the summary passing, and repeated release 1.2's figures: 0.424 ns of skew and 2.676 ns of insertion delay, setup +0.093 ns and fast hold +0.039 ns, and 0 trunk shapes. On signoff-18 the routed arrivals were 1.321 times the global-route ones less 0.509 ns, with 0.060 ns of scatter (run clock-5): with the trunk routed first, a global-route skew near 0.28 ns gives 0.5 ns routed. Five clean builds on the same thread count gave two outcomes of the main detailed route: 13 antenna violations after its first round in signoff-17, signoff-20 and signoff-21, and 11 in signoff-18 and signoff-19, each outcome with its own routed figures (run repeat-1).
 
 Open:
 
