@@ -1,0 +1,291 @@
+# Spare cell report
+foreach name {SPARE_DB SPARE_REFERENCE} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "spare report: $name must name a database" }
+}
+set report_file [expr {[info exists ::env(SPARE_REPORT)] ? $::env(SPARE_REPORT) \
+    : [file join [file dirname $::env(SPARE_DB)] reports spares.rpt]}]
+file mkdir [file dirname $report_file]
+
+read_db $::env(SPARE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+
+set channel [open $report_file w]
+set failures 0
+proc line {text} {
+    puts $::channel $text
+    puts "spare report: $text"
+}
+proc result {name ok detail} {
+    line [format "%s %-10s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} { incr ::failures }
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+line "database $::env(SPARE_DB), reference $::env(SPARE_REFERENCE)"
+
+# Sort the spares by group and kind
+# Spare cells are named spare_gNNN_KIND and their tie cells spare_tie_gNNN_K.
+proc find_spares {block} {
+    set spares {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {[regexp {^spare_tie_g(\d+)_\d+$} $name -> group]} {
+            dict set spares $name [list tie $group [[$inst getMaster] getName] $inst]
+        } elseif {[regexp {^spare_g(\d+)_([a-z0-9]+)$} $name -> group kind]} {
+            dict set spares $name [list cell $group $kind $inst]
+        } else {
+            dict set spares $name [list unknown "" "" $inst]
+        }
+    }
+    return $spares
+}
+set spares [find_spares $block]
+set unknown [dict keys [dict filter $spares script {name entry} { expr {[lindex $entry 0] eq "unknown"} }]]
+result names [expr {[dict size $spares] > 0 && ![llength $unknown]}] \
+    "[dict size $spares] spare_* instances, [llength $unknown] with another name pattern [lrange $unknown 0 4]"
+
+# Count groups and kinds
+set groups {}
+set cell_kinds {}
+set tie_kinds {}
+dict for {name entry} $spares {
+    lassign $entry role group kind inst
+    if {$role eq "unknown"} continue
+    dict lappend groups $group $inst
+    if {$role eq "tie"} { dict incr tie_kinds $kind } else { dict incr cell_kinds $kind }
+}
+set cell_count [tcl::mathop::+ 0 {*}[dict values $cell_kinds]]
+set tie_count [tcl::mathop::+ 0 {*}[dict values $tie_kinds]]
+line "[dict size $groups] groups, $cell_count spare cells of [dict size $cell_kinds] kinds and $tie_count spare tie cells"
+foreach kind [lsort [dict keys $cell_kinds]] { line [format "  spare %-10s %5d" $kind [dict get $cell_kinds $kind]] }
+foreach kind [lsort [dict keys $tie_kinds]] { line [format "  tie   %-10s %5d" $kind [dict get $tie_kinds $kind]] }
+set short {}
+dict for {group members} $groups {
+    set kinds {}
+    foreach inst $members {
+        lassign [dict get $spares [$inst getName]] role
+        if {$role eq "cell"} { dict set kinds [lindex [dict get $spares [$inst getName]] 2] 1 }
+    }
+    if {[dict size $kinds] != [dict size $cell_kinds]} { lappend short "g$group ([dict size $kinds] kinds)" }
+}
+line "[llength $short] groups without every kind [lrange $short 0 4]"
+
+# Place each group at the centre of its cells
+set group_centres {}
+dict for {group members} $groups {
+    set xs {}
+    set ys {}
+    foreach inst $members {
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    dict set group_centres $group [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# Trace the clock network's buffers, inverters and delay cells
+set nets {}
+foreach port {core_clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "spare report: no net on port $port" }
+    lappend nets [$bterm getNet]
+}
+set clock_nets {}
+set clock_cells {}
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $clock_nets $net]} continue
+    dict set clock_nets $net 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master]} continue
+        if {![string match *lgcp* $master]} { dict set clock_cells $inst 1 }
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+        }
+    }
+}
+
+# Distance from each logic cell to its nearest group
+# Logic cells are the placed standard cells other than spares, tie cells, fillers, decaps, antenna
+# diodes and the clock network's buffers, inverters and delay cells.
+set distances {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {[string match spare_* [$inst getName]] || [regexp {^sg13g2_(tie|fill|decap|antenna)} $master]} continue
+    if {[dict exists $clock_cells $inst]} continue
+    lassign [centre $inst] x y
+    set best 1e30
+    set nearest ""
+    dict for {group point} $group_centres {
+        set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $group
+        }
+    }
+    lappend distances [list $best [$inst getName] $master $x $y $nearest]
+}
+set distances [lsort -real -decreasing -index 0 $distances]
+if {![llength $distances] || ![dict size $group_centres]} {
+    result distance 0 "no logic cells or no groups to measure"
+} else {
+    set beyond_100 0
+    set beyond_150 0
+    foreach entry $distances {
+        if {[lindex $entry 0] <= 100 * $dbu} break
+        incr beyond_100
+        if {[lindex $entry 0] > 150 * $dbu} { incr beyond_150 }
+    }
+    line [format "distance: %d logic cells, largest %.1f um to the nearest group centre, %d beyond 100 um, %d beyond 150 um" \
+        [llength $distances] [um [lindex $distances 0 0]] $beyond_100 $beyond_150]
+    foreach entry [lrange $distances 0 9] {
+        lassign $entry distance name master x y group
+        line [format "  %6.1f um  %s (%s) at (%.1f %.1f), nearest group g%s" [um $distance] $name $master [um $x] [um $y] $group]
+    }
+}
+
+# Spare cells of each kind by the control units
+# A unit is found by its flops' names and placed at their median.
+set units {
+    registers u_registers.*
+    ring_node u_ring_node.*
+    scheduler u_decoder.u_scheduler.*
+    output_unit u_output_unit.*
+}
+set unit_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    dict for {unit pattern} $units {
+        if {[string match $pattern [$inst getName]]} { dict lappend unit_flops $unit [centre $inst] }
+    }
+}
+set reach [expr {150 * $dbu}]
+set near {}
+dict for {unit pattern} $units {
+    if {![dict exists $unit_flops $unit]} {
+        result units 0 "no flops found for $unit ($pattern)"
+        continue
+    }
+    set flops [dict get $unit_flops $unit]
+    set middle [expr {[llength $flops] / 2}]
+    set ux [lindex [lsort -integer [lmap point $flops { lindex $point 0 }]] $middle]
+    set uy [lindex [lsort -integer [lmap point $flops { lindex $point 1 }]] $middle]
+    set count 0
+    dict for {group point} $group_centres {
+        if {hypot([lindex $point 0] - $ux, [lindex $point 1] - $uy) <= $reach} { incr count }
+    }
+    line [format "unit %s: centre (%.1f %.1f) from %d flops, %d groups within 150 um" $unit [um $ux] [um $uy] \
+        [llength $flops] $count]
+    dict for {name entry} $spares {
+        lassign $entry role group kind inst
+        if {$role ne "cell"} continue
+        lassign [centre $inst] x y
+        if {hypot($x - $ux, $y - $uy) <= $reach} { dict incr near $unit,$kind }
+    }
+}
+set header [format "  %-10s" kind]
+dict for {unit pattern} $units { append header [format " %12s" $unit] }
+line "spare cells within 150 um of each unit:"
+line $header
+foreach kind [lsort [dict keys $cell_kinds]] {
+    set row [format "  %-10s" $kind]
+    dict for {unit pattern} $units {
+        append row [format " %12d" [expr {[dict exists $near $unit,$kind] ? [dict get $near $unit,$kind] : 0}]]
+    }
+    line $row
+}
+
+# Check placement status and dont_touch
+# Every spare is fixed. Every one but the flop is kept from repair, and the flop is left free of
+# dont_touch because the tree builder must connect its clock pin.
+set loose {}
+set marks {}
+dict for {name entry} $spares {
+    set inst [lindex $entry 3]
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend loose "$name [$inst getPlacementStatus]" }
+    set flop [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    if {[$inst isDoNotTouch] == $flop} { lappend marks "$name [expr {$flop ? "held" : "free"}]" }
+}
+result firm [expr {![llength $loose]}] "[llength $loose] spares not FIRM [lrange $loose 0 4]"
+result dont_touch [expr {![llength $marks]}] "[llength $marks] spares with the wrong dont_touch mark [lrange $marks 0 4]"
+
+# Signal pins of a spare, as {pin net} with the clock pin marked
+proc spare_pins {inst clock_nets} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$pin eq "CLK"} {
+            lappend pins $pin [expr {$net ne "NULL" && ($clock_nets eq "" || [dict exists $clock_nets $net]) ? "clock" : "open"}]
+        } else {
+            lappend pins $pin [expr {$net eq "NULL" ? "open" : [$net getName]}]
+        }
+    }
+    return $pins
+}
+
+# Compare with the reference
+# Name, master, location, orientation and signal nets must match. The flop's clock pin only has to be
+# on the clock network, since the tree builder moves it to a leaf.
+set reference_db [odb::dbDatabase_create]
+odb::read_db $reference_db $::env(SPARE_REFERENCE)
+set reference_block [[$reference_db getChip] getBlock]
+set reference [find_spares $reference_block]
+set reference_nets {}
+foreach port {core_clk ring_clk} { dict set reference_nets [[$reference_block findBTerm $port] getNet] 1 }
+set differences {}
+proc differ {kind text} {
+    dict lappend ::differences $kind $text
+}
+dict for {name entry} $reference {
+    set old [lindex $entry 3]
+    if {![dict exists $spares $name]} {
+        differ removed "$name ([[$old getMaster] getName]) removed"
+        continue
+    }
+    set inst [lindex [dict get $spares $name] 3]
+    if {[[$inst getMaster] getName] ne [[$old getMaster] getName]} {
+        differ resized "$name resized from [[$old getMaster] getName] to [[$inst getMaster] getName]"
+    }
+    lassign [$old getLocation] old_x old_y
+    lassign [$inst getLocation] x y
+    if {$x != $old_x || $y != $old_y} {
+        differ moved [format "%s moved from (%.2f %.2f) to (%.2f %.2f)" $name [um $old_x] [um $old_y] [um $x] [um $y]]
+    }
+    if {[$inst getOrient] ne [$old getOrient]} {
+        differ turned "$name turned from [$old getOrient] to [$inst getOrient]"
+    }
+    set old_pins [spare_pins $old ""]
+    set pins [spare_pins $inst $clock_nets]
+    foreach {pin net} $old_pins {
+        set now [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : "missing"}]
+        if {$now ne $net} { differ rewired "$name/$pin on $now, was $net" }
+    }
+}
+dict for {name entry} $spares {
+    if {![dict exists $reference $name]} { differ added "$name ([[[lindex $entry 3] getMaster] getName]) added" }
+}
+set total 0
+dict for {kind texts} $differences {
+    incr total [llength $texts]
+    foreach text [lrange $texts 0 9] { line "  differs: $text" }
+    if {[llength $texts] > 10} { line "  differs: [expr {[llength $texts] - 10}] more $kind" }
+}
+set summary [lmap {kind texts} $differences { format "%d %s" [llength $texts] $kind }]
+result reference [expr {$total == 0 && [dict size $reference] > 0}] \
+    "[dict size $reference] spares in the reference, $total differences ([join $summary {, }])"
+
+line [expr {$failures ? "FAIL $failures of the checks" : "PASS"}]
+close $channel
+exit [expr {$failures > 0}]
