@@ -89,30 +89,34 @@ dict for {group members} $groups {
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
-# Trace the clock network's buffers, inverters and delay cells
-set nets {}
-foreach port {core_clk ring_clk} {
+# Trace the clock networks through buffers, inverters, delay cells and clock gates
+# Returns the nets reached from the port and the buffers, inverters and delay cells on them.
+proc clock_network {block port} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "spare report: no net on port $port" }
-    lappend nets [$bterm getNet]
-}
-set clock_nets {}
-set clock_cells {}
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $clock_nets $net]} continue
-    dict set clock_nets $net 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master]} continue
-        if {![string match *lgcp* $master]} { dict set clock_cells $inst 1 }
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+    set nets [list [$bterm getNet]]
+    set found {}
+    set cells {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master]} continue
+            if {![string match *lgcp* $master]} { dict set cells $inst 1 }
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+            }
         }
     }
+    return [list $found $cells]
 }
+lassign [clock_network $block core_clk] core_nets core_cells
+lassign [clock_network $block ring_clk] ring_nets ring_cells
+set clock_cells [dict merge $core_cells $ring_cells]
 
 # Distance from each logic cell to its nearest group
 # Logic cells are the placed standard cells other than spares, tie cells, fillers, decaps, antenna
@@ -217,33 +221,49 @@ dict for {name entry} $spares {
     if {[$inst isDoNotTouch] == $flop} { lappend marks "$name [expr {$flop ? "held" : "free"}]" }
 }
 result firm [expr {![llength $loose]}] "[llength $loose] spares not FIRM [lrange $loose 0 4]"
+
+# Check that every spare flop is clocked by core_clk
+set flops 0
+set unclocked {}
+dict for {name entry} $spares {
+    set clock [[lindex $entry 3] findITerm CLK]
+    if {$clock eq "NULL"} continue
+    incr flops
+    if {[$clock getNet] eq "NULL" || ![dict exists $core_nets [$clock getNet]]} {
+        lappend unclocked "$name/CLK on [expr {[$clock getNet] eq "NULL" ? "no net" : [[$clock getNet] getName]}]"
+    }
+}
+result clock [expr {$flops > 0 && ![llength $unclocked]}] \
+    "[expr {$flops - [llength $unclocked]}] of $flops spare flops clocked from core_clk [lrange $unclocked 0 2]"
 result dont_touch [expr {![llength $marks]}] "[llength $marks] spares with the wrong dont_touch mark [lrange $marks 0 4]"
 
-# Signal pins of a spare, as {pin net} with the clock pin marked
+# Signal and clock pins of a spare, as {pin net}
+# A clock pin on the core_clk network reads "clock", whichever of its nets it is on.
 proc spare_pins {inst clock_nets} {
     set pins {}
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        set pin [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
         set net [$iterm getNet]
-        if {$pin eq "CLK"} {
-            lappend pins $pin [expr {$net ne "NULL" && ($clock_nets eq "" || [dict exists $clock_nets $net]) ? "clock" : "open"}]
+        if {$net eq "NULL"} {
+            set on open
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [dict exists $clock_nets $net]} {
+            set on clock
         } else {
-            lappend pins $pin [expr {$net eq "NULL" ? "open" : [$net getName]}]
+            set on [$net getName]
         }
+        lappend pins [[$iterm getMTerm] getName] $on
     }
     return $pins
 }
 
 # Compare with the reference
-# Name, master, location, orientation and signal nets must match. The flop's clock pin only has to be
-# on the clock network, since the tree builder moves it to a leaf.
+# Name, master, location, orientation and nets must match. The flop's clock pin only has to stay on
+# the core_clk network, since the tree builder moves it to a leaf.
 set reference_db [odb::dbDatabase_create]
 odb::read_db $reference_db $::env(SPARE_REFERENCE)
 set reference_block [[$reference_db getChip] getBlock]
 set reference [find_spares $reference_block]
-set reference_nets {}
-foreach port {core_clk ring_clk} { dict set reference_nets [[$reference_block findBTerm $port] getNet] 1 }
+lassign [clock_network $reference_block core_clk] reference_nets
 set differences {}
 proc differ {kind text} {
     dict lappend ::differences $kind $text
@@ -266,8 +286,8 @@ dict for {name entry} $reference {
     if {[$inst getOrient] ne [$old getOrient]} {
         differ turned "$name turned from [$old getOrient] to [$inst getOrient]"
     }
-    set old_pins [spare_pins $old ""]
-    set pins [spare_pins $inst $clock_nets]
+    set old_pins [spare_pins $old $reference_nets]
+    set pins [spare_pins $inst $core_nets]
     foreach {pin net} $old_pins {
         set now [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : "missing"}]
         if {$now ne $net} { differ rewired "$name/$pin on $now, was $net" }
@@ -284,7 +304,7 @@ dict for {kind texts} $differences {
 }
 set summary [lmap {kind texts} $differences { format "%d %s" [llength $texts] $kind }]
 result reference [expr {$total == 0 && [dict size $reference] > 0}] \
-    "[dict size $reference] spares in the reference, $total differences ([join $summary {, }])"
+    "[dict size $reference] spares in the reference, $total differences [expr {$total ? "([join $summary {, }])" : ""}]"
 
 line [expr {$failures ? "FAIL $failures of the checks" : "PASS"}]
 close $channel

@@ -13,8 +13,9 @@ $bat setOrient R90
 $bat setPlacementStatus FIRM
 
 # Move a standard cell into the keep-out
+# Spares are passed over here and below, since they are fixed and their tie nets held.
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} break
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} break
 }
 $inst setLocation [expr {[$die xMax] - 50 * $dbu}] [expr {[$die yMax] - 50 * $dbu}]
 puts "fault: [$inst getName] moved into the keep-out"
@@ -33,7 +34,7 @@ foreach obstruction [$block getObstructions] {
 # Cut a scan chain
 foreach inst [$block getInsts] {
     set scan_data [$inst findITerm SCD]
-    if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} break
+    if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL" && ![string match spare_* [$inst getName]]} break
 }
 $scan_data disconnect
 puts "fault: scan data of [$inst getName] cut"
