@@ -113,9 +113,12 @@ early: $(FLOW_DIR)/4_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_stitch.odb --out build/signoff-early
 
 # The subset that CI runs on every landing
-CI_STEPS := model-test check-cases function-checks ci-place check-faults early
+CI_STEPS := model-test check-cases function-checks function-checks-m1 ci-place check-faults early
 ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
 include scripts/checks.mk
+
+# Metal revision 1, built from a patched copy of the frozen sources
+include eco/m1/m1.mk
