@@ -15,7 +15,8 @@ scan-sim:
 	$(if $(DB),,$(error no stitched database in $(FLOW_DIR) or build/route, give DB=path))
 	python3 scripts/scan_shift_sim.py --db $(DB) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan
 
-# The shift check must fail on a netlist with a cut chain and a bypassed flop
+# The shift check must fail on a netlist with a cut chain and a bypassed flop, and on a chain list
+# that puts a spare flop at the end of chain 8
 scan-sim-fault:
 	$(if $(DB),,$(error no stitched database in $(FLOW_DIR) or build/route, give DB=path))
 	mkdir -p $(CHECKS_DIR)/scan-fault
@@ -29,7 +30,13 @@ scan-sim-fault:
 	awk '$$1 == "chain" && $$2 == "5:" { found = $$8 == $$3 - 1 && $$10 == "FAIL" } END { exit !found }' \
 		$(CHECKS_DIR)/scan-fault/sim/run.log
 	test "$$(grep -c ': pass$$' $(CHECKS_DIR)/scan-fault/sim/run.log)" -eq 7
-	@echo "scan-sim-fault: the cut chain and the bypassed flop were caught, and the other seven chains passed"
+	spare=$$(awk '$$1 ~ /^sg13g2_sdf/ && $$2 ~ /^spare_/ { print $$2; exit }' $(CHECKS_DIR)/scan-fault/netlist.v); \
+		[ -n "$$spare" ] || { echo "scan-sim-fault: the netlist has no spare flop"; exit 1; }; \
+		{ cat $(SCAN_CHAINS); echo "8 $$(grep -c '^8 ' $(SCAN_CHAINS)) $$spare"; } > $(CHECKS_DIR)/scan-fault/spare_chains.txt
+	! python3 scripts/scan_shift_sim.py --netlist $(CHECKS_DIR)/scan-fault/netlist.v \
+		--chains $(CHECKS_DIR)/scan-fault/spare_chains.txt --work $(CHECKS_DIR)/scan-fault/spare
+	grep -q "^FAIL scan-sim: 1 spare flops are on the chain list" $(CHECKS_DIR)/scan-fault/spare/run.log
+	@echo "scan-sim-fault: the cut chain, the bypassed flop and the spare flop on a chain were caught, and the other seven chains passed"
 
 # No control output may be unknown after reset
 four-state:

@@ -129,7 +129,13 @@ def main():
     instances = {name.lstrip("\\"): master for master, name in INSTANCE.findall(netlist.read_text())
                  if master not in ("module", "input", "output", "wire", "assign")}
     scan_flops = {name for name, master in instances.items() if master.startswith("sg13g2_sdf")}
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
+    say(f"{len(spare_flops)} spare flops (spare_*) skipped by name")
     listed = [flop for chain in range(CHAINS) for flop in chains[chain]]
+    listed_spares = [flop for flop in listed if flop in spare_flops]
+    if listed_spares:
+        fail(f"{len(listed_spares)} spare flops are on the chain list, such as {listed_spares[0]}")
     unknown = [flop for flop in listed if flop not in scan_flops]
     unlisted = scan_flops - set(listed)
     if unknown:
