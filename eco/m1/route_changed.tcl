@@ -1,0 +1,78 @@
+# Metal revision scratch route
+# Run by eco/m1/eco.tcl. Reads the patched DEF, holds every net but the changed ones as special
+# wiring, routes the changed nets and writes the routed DEF, from which eco.tcl takes their wires.
+source flow/setup.tcl
+source eco/m1/wires.tcl
+set threads [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREADS) : 4}]
+set_thread_count $threads
+set patched_def $::env(M1_PATCHED_DEF)
+set routed_def $::env(M1_ROUTED_DEF)
+set start [clock seconds]
+proc progress {text} {
+    puts [format "eco scratch: %s (%d s)" $text [expr {[clock seconds] - $::start}]]
+}
+
+# Read the patched design
+# The session starts from the DEF, because the router crashed on special wiring in a session read
+# from the database (run route-5).
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters { read_lef [kit_view lef $master.lef] }
+read_def $patched_def
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# Read the changed nets
+set channel [open $::env(M1_NETS)]
+set changed {}
+foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco scratch: no net $name in $patched_def" }
+    if {[$net getWire] ne "NULL"} { error "eco scratch: changed net $name still has a wire" }
+    dict set changed $net 1
+}
+close $channel
+progress "[dict size $changed] changed nets to route"
+
+# Hold every other net as special wiring
+set patches [read_def_patches $patched_def]
+set held 0
+set held_patches 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed $net]} continue
+    set name [$net getName]
+    set own [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]
+    hold_as_special $net $own
+    incr held
+    incr held_patches [llength $own]
+}
+set patch_count 0
+dict for {name list} $patches { incr patch_count [llength $list] }
+if {$held_patches != $patch_count} { error "eco scratch: $patch_count patches in the DEF, $held_patches held" }
+progress "$held nets held as special wiring with $held_patches patches"
+
+# Route the changed nets
+# Only the changed nets are regular nets, so the global route guides them alone. Antennas that the
+# global route shows are repaired by jumpers to a higher layer only, since the revision adds no cell.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+global_route -verbose
+repair_antennas sg13g2_antennanp -jumper_only
+if {[llength [$block getInsts]] != $cells_before} { error "eco scratch: the antenna repair added cells" }
+detailed_route -output_drc $flow_dir/reports/eco_scratch_drc.rpt -verbose 1
+set channel [open $flow_dir/reports/eco_scratch_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+progress "$markers router violations"
+if {$markers} { error "eco scratch: $markers router violations on the changed nets, see $flow_dir/reports/eco_scratch_drc.rpt" }
+
+# Count the open nets and antennas
+set open {}
+dict for {net flag} $changed {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { lappend open [$net getName] }
+}
+if {[llength $open]} { error "eco scratch: changed nets left without wire: [join $open { }]" }
+set violations [check_antennas -report_file $flow_dir/reports/eco_scratch_antenna.rpt]
+progress "$violations antenna violations on the changed nets"
+
+write_def $routed_def
+progress "wrote $routed_def"
