@@ -3,6 +3,8 @@ Interface specification
 
 This is what you see of ``rxfec`` at its ports and registers. It is written so that you can verify the block from it: every value that leaves the block is defined here bit for bit, and wherever two requests can meet on one address or resource the outcome is given, or it is stated that the order is free. The reference model in ``model/`` computes exactly the values defined here.
 
+It covers two revisions. Release 1.3 is the base. Metal revision 1 (release 1.4) is a metal-only change of it, and differs only in the ring node's identifier, the value of ``ID`` and the counters ``FAILS`` and ``DROPS``. Where they differ, both are given. The model and the testbench of metal revision 1 are the patches in ``eco/m1/``, which ``make`` applies to a copy of the base.
+
 Ports
 -----
 
@@ -374,7 +376,7 @@ The ring carries packets of exactly three 16-bit flits: a header, an address and
      - 15:0
      - write data, or read data in a response
 
-This node's identifier is 0x11. A request with this identifier is performed, and the packet goes on as a response: the operation's bit 15 is set, the address is unchanged, and the data flit carries the register's value after the access (the read value, or for a write the value written as it reads back). Every other packet, responses included, goes on unchanged. Each flit leaves at least one ``ring_clk`` cycle after it was taken, and flits leave in the order taken.
+This node's identifier is 0x11 in release 1.3 and 0x16 in metal revision 1, where a request to 0x11 goes on unchanged like any packet for another node. A request with this node's identifier is performed, and the packet goes on as a response: the operation's bit 15 is set, the address is unchanged, and the data flit carries the register's value after the access (the read value, or for a write the value written as it reads back). Every other packet, responses included, goes on unchanged. Each flit leaves at least one ``ring_clk`` cycle after it was taken, and flits leave in the order taken.
 
 The data flit of a request to this node is held (``ring_in_ready`` low) until the access has been performed in the core domain.
 
@@ -402,8 +404,8 @@ Registers are 16 bits wide and live in the core domain. Bits not listed read 0 a
    * - 0x0000
      - ``ID``
      - read
-     - 0x52F0
-     - block identifier
+     - 0x52F0, or 0x52F1 in metal revision 1
+     - block identifier. [3:0] counts metal revisions and is 0 in release 1.3
    * - 0x0001
      - ``CODE``
      - read, write
@@ -426,12 +428,12 @@ Registers are 16 bits wide and live in the core domain. Bits not listed read 0 a
      - decoded blocks, counting from 0 and wrapping at 65,536
    * - 0x0005
      - ``FAILS``
-     - read
+     - read; in metal revision 1 also write
      - 0
      - decoded blocks that did not pass
    * - 0x0006
      - ``DROPS``
-     - read
+     - read; in metal revision 1 also write
      - 0
      - partial blocks dropped at ``car_first``
    * - 0x0007
@@ -446,6 +448,8 @@ Registers are 16 bits wide and live in the core domain. Bits not listed read 0 a
      - address 0x1000 + 2w + h holds bits 16h+15 to 16h of bit-allocation word w
 
 ``BLOCKS``, ``FAILS`` and ``LAST`` change when the decoder finishes a block, which is before its words leave on the output.
+
+In release 1.3 ``FAILS`` and ``DROPS`` wrap at 65,536 like ``BLOCKS``, and writes to them are ignored. In metal revision 1 they stop at 65,535, and a write of any value clears them. A failed or dropped block in the cycle of the clearing write is counted, so the register then reads 1. The response to the write carries the value after the access, that is 0, or 1 after such a block. ``BLOCKS`` wraps at 65,536 in both revisions.
 
 ``CODE``, ``REPEAT`` and ``ITER`` are read once for each block, when its first LLR is written. A block keeps these values to the end of its output, whatever is written later. A register write that is performed before that cycle applies to the block, and one performed after it applies to the next block. A write that is in the ring's crossing at that moment applies to one of the two, and which one is free. To be sure, you write the configuration while no carrier is being offered. A block spans at least 84 carriers (1,008 LLRs at 12 bits a carrier), far more than the input path holds, so every block of a frame has had its first LLR written by the time the frame's last carrier is taken. A write performed after that carrier is taken, in the gap between frames, therefore applies from the next frame's first block, and the blocks of the earlier frame that are still in the block keep their own values.
 
@@ -468,7 +472,19 @@ Every memory and register serves one request at a time. Where two units share on
      - The block takes the values that the registers hold when its first LLR is written, as given under Registers, and blocks already inside keep their own. A read returns the register, not the values of a block in flight.
    * - ``BLOCKS``, ``FAILS``, ``DROPS``, ``LAST``
      - a ring read, and a block finishing or being dropped
-     - The read returns the value before or after the update, and which one is free. ``BLOCKS``, ``FAILS`` and ``LAST`` change in one cycle, but each read sees one register, so two reads can fall on either side of an update. Writes to these registers and to ``ID`` are ignored, so a write never meets an update.
+     - The read returns the value before or after the update, and which one is free. ``BLOCKS``, ``FAILS`` and ``LAST`` change in one cycle, but each read sees one register, so two reads can fall on either side of an update. Writes to ``BLOCKS``, ``LAST`` and ``ID`` are ignored in both revisions, and in release 1.3 writes to ``FAILS`` and ``DROPS`` are too, so there a write never meets an update.
+   * - ``FAILS``, ``DROPS`` in metal revision 1
+     - a ring write, and a failed or dropped block in the same cycle
+     - The write clears the register and the block is counted, so it reads 1, and the write's response carries 1. A failed block also counts in ``BLOCKS`` and sets ``LAST`` as usual.
+   * - ``FAILS``, ``DROPS`` in metal revision 1
+     - a ring write, and a failed or dropped block in another cycle
+     - A block counted before the write's cycle is cleared with the rest, and one after it counts from 0. The response carries 0. Which cycle the write takes against the carrier and decoder flow is set by the ring's crossing, so whether a block falls before, in or after it is free.
+   * - ``FAILS``, ``DROPS`` in metal revision 1
+     - a ring write, and a ring read of the same register
+     - Performed one at a time in arrival order, as for any two ring requests. A read after the write returns the count since the write.
+   * - ``FAILS``, ``DROPS`` in metal revision 1
+     - a ring write, and a counter that has stopped at 65,535
+     - The write clears it like any other value. A failed or dropped block at 65,535 leaves the register unchanged.
    * - register file
      - two ring requests to this node
      - They are performed one at a time, in the order in which their packets arrive, because the node holds the data flit of the next request until the previous access has been performed.
