@@ -86,9 +86,12 @@ foreach inst [$block getInsts] {
 if {![llength $sinks] || !$macros} { error "no sinks found ([llength $sinks] register and SRAM clock pins, $macros SRAM pins)" }
 
 # Measure each sink's latest rising arrival at the corner
-# A register that core_clk doesn't reach belongs to another clock, but every SRAM clock pin must be reached.
+# A register that core_clk doesn't reach belongs to another clock, but every SRAM clock pin and every
+# spare flop (spare_*), which hangs on a core_clk leaf, must be reached.
 set arrivals {}
 set unclocked {}
+set spare_sinks 0
+set unclocked_spares {}
 foreach pin $sinks {
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -101,10 +104,14 @@ foreach pin $sinks {
     }
     $paths finish
     set name [get_full_name $pin]
+    set spare [string match spare_* $name]
     if {$latest ne ""} {
         lappend arrivals [list $latest $name]
+        incr spare_sinks $spare
     } elseif {[lsearch -exact $macro_names $name] >= 0} {
         lappend unclocked $name
+    } elseif {$spare} {
+        lappend unclocked_spares $name
     }
 }
 set arrivals [lsort -real -index 0 $arrivals]
@@ -124,9 +131,11 @@ proc line {text} {
 }
 line "database $::env(CLOCK_DB), $corner corner, parasitics from $parasitics"
 set registers [expr {[llength $arrivals] - $macros + [llength $unclocked]}]
-line "$clock_name sinks: $registers register clock pins, $macros SRAM clock pins, [llength $unclocked] SRAM pins without a propagated arrival"
-foreach name [lrange $unclocked 0 9] { line "  unclocked $name" }
+line "$clock_name sinks: $registers register clock pins ($spare_sinks of spare flops), $macros SRAM clock pins,\
+    [llength $unclocked] SRAM pins and [llength $unclocked_spares] spare flops without a propagated arrival"
+foreach name [lrange [concat $unclocked $unclocked_spares] 0 9] { line "  unclocked $name" }
 set failed [expr {[llength $unclocked] > 0 || ![llength $arrivals]}]
+if {[llength $unclocked_spares]} { set failed 1; line "FAIL spare flops without a $clock_name arrival" }
 if {[llength $arrivals]} {
     set earliest [lindex $arrivals 0 0]
     set latest [lindex $arrivals end 0]
