@@ -36,7 +36,10 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_COMMON) flow/floorplan
 $(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/padding.txt flow/place_global.tcl
 	$(call log,$(OPENROAD) flow/place_global.tcl,3_global)
 
-$(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/3_global.odb flow/stitch.tcl scripts/scan_stitch.tcl scripts/scan_chains.tcl
+$(FLOW_DIR)/3_spare.odb: $(FLOW_DIR)/3_global.odb flow/spares.tcl
+	$(call log,$(OPENROAD) flow/spares.tcl,3_spare)
+
+$(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/3_spare.odb flow/stitch.tcl scripts/scan_stitch.tcl scripts/scan_chains.tcl
 	$(call log,$(OPENROAD) flow/stitch.tcl,4_stitch)
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_stitch.odb flow/place_detail.tcl flow/fanout_tree.tcl

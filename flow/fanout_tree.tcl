@@ -68,6 +68,7 @@ proc signal_pin {inst direction} {
 }
 
 # Share tie cells among nearby loads
+# The spare groups' own tie cells are left as they are.
 # Synthesis gives one tie cell for each constant. Its loads on cells are grouped by place, at most max
 # to a group and no wider than span um, and each group gets a tie cell of its own at its centre. SRAM pins keep a tie cell each,
 # because their 0.38 ns slew limit is broken by a tie cell that drives eight of them (1.63 ns).
@@ -80,6 +81,7 @@ proc share_tie_cells {max span} {
         set old {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne $master_name} continue
+            if {[string match spare_* [$inst getName]]} continue
             incr before
             lappend old $inst
             set net [[signal_pin $inst output] getNet]

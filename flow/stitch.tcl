@@ -1,7 +1,7 @@
 # rxfec scan stitching
 source flow/setup.tcl
 source flow/lib.tcl
-load_stage 3_global
+load_stage 3_spare
 
 source scripts/scan_stitch.tcl
 

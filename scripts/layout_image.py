@@ -13,6 +13,7 @@ STYLE = {
     "macro": (0x8090a0, True),
     "cell": (0x3070d0, True),
     "flop": (0x30b050, True),
+    "spare": (0xe02080, True),
     "pin": (0xf0c020, True),
     "clock_metal4": (0xe07020, True),
     "clock_metal5": (0x9020c0, True),
@@ -40,6 +41,8 @@ def main():
             box = db.DBox(*map(float, numbers))
             if kind == "pin":
                 box = box.enlarged(4.0, 4.0)
+            if kind == "spare":
+                box = box.enlarged(3.0, 3.0)
             top.shapes(layers[kind]).insert(box)
             die = box if kind == "die" else die
     if die is None:

@@ -1,6 +1,6 @@
 # Layout picture shapes
 
-# Write die, SRAMs, cells, keep-out and pins as rectangles in um for scripts/layout_image.py.
+# Write die, SRAMs, cells, spare cells, keep-out and pins as rectangles in um for scripts/layout_image.py.
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } elseif {[string match sg13g2_*df* [$master getName]]} {
         set kind flop
     } else {

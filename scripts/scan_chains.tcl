@@ -7,21 +7,31 @@ namespace eval scan_chains {
 }
 
 # Scan flops and their clock, as {instance clock} pairs
+# Spare flops (spare_*) belong to no chain. They are skipped by name and counted.
 proc scan_chains::flops {} {
     set found {}
+    set spares {}
     foreach clock {core_clk ring_clk} {
         foreach cell [all_registers -clock $clock -edge_triggered] {
             set inst [sta::sta_to_db_inst $cell]
             if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+            if {[string match spare_* [$inst getName]]} {
+                dict set spares $inst 1
+                continue
+            }
             if {[dict exists $found $inst]} { error "[$inst getName] is clocked by two clocks" }
             dict set found $inst $clock
         }
     }
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $found $inst]} {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} {
+            dict set spares $inst 1
+        } elseif {![dict exists $found $inst]} {
             error "scan flop [$inst getName] is clocked by neither core_clk nor ring_clk"
         }
     }
+    puts "scan chains: [dict size $spares] spare flops skipped by name"
     return $found
 }
 
