@@ -53,7 +53,7 @@ model-test-m1: m1-tree
 # Run the patched bench alone, and with coverage and mutants
 bench-m1: m1-tree
 	signoff run $(M1_CONFIG) --only lock,design,bench --out build/signoff-m1-bench
-function-checks-m1: m1-tree
+function-checks-m1: model-test-m1
 	signoff run $(M1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-m1-function
 
 # Synthesize the patched RTL with the project's own script, again only when its inputs change
