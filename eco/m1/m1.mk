@@ -17,7 +17,7 @@ m1_checksum = find $(1) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' -print
 # The copy is rebuilt only when the checksum of the frozen sources, the patches and this file changes.
 m1-tree:
 	@set -e; \
-	sum=$$($(call m1_checksum,$(M1_SOURCES) eco/m1)); \
+	sum=$$($(call m1_checksum,$(M1_SOURCES) $(M1_PATCHES) eco/m1/m1.mk)); \
 	if [ -f $(M1_DIR)/.inputs ] && [ "$$(cat $(M1_DIR)/.inputs)" = "$$sum" ]; then \
 		echo "m1-tree: $(M1_DIR) is current"; exit 0; fi; \
 	echo "m1-tree: copying $(M1_SOURCES) to $(M1_DIR)"; \
