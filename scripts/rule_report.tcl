@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set checked 0
+set spares 0
 set crowded 0
 set examples {}
 dict for {y cells} $rows {
@@ -87,6 +88,7 @@ dict for {y cells} $rows {
         lassign [lindex $cells $i] x0 x1 listed name y1
         if {!$listed} continue
         incr checked
+        if {[string match spare_* $name]} { incr spares }
         set left [expr {$x0 - 100 * $site_width}]
         set right [expr {$x1 + 100 * $site_width}]
         if {$i > 0} { set left [expr {max($left, [lindex $cells [expr {$i - 1}] 1])}] }
@@ -106,7 +108,7 @@ dict for {y cells} $rows {
         }
     }
 }
-line "padding: $checked instances of [llength $padded] listed masters, [format %.2f [um $site_width]] um site"
+line "padding: $checked instances of [llength $padded] listed masters ($spares of them spares), [format %.2f [um $site_width]] um site"
 foreach example $examples { line "  crowded: $example" }
 if {!$checked} {
     cannot padding "no instance of a listed master"
