@@ -35,7 +35,7 @@ close $channel
 if {![regexp {^[0-9a-f]{64}$} $recorded]} { error "eco: $checksum_file holds no sha256 checksum" }
 set actual [lindex [exec sha256sum $base] 0]
 if {$actual ne $recorded} {
-    error "eco: checksum mismatch: $archive decompresses to sha256 $actual, the archive's record $checksum_file says $recorded"
+    error "eco: checksum mismatch: $archive gives sha256 $actual, the archive's record $checksum_file says $recorded"
 }
 progress "$archive matches its recorded sha256 $recorded"
 
@@ -191,6 +191,30 @@ foreach name $names {
 }
 progress "wires of $wired changed nets taken from the scratch route"
 
+# Spare cells of one kind nearest a pin, for the stops' advice
+# A spare counts as free while its output drives nothing.
+proc nearest_spares {master iterm count} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+        set free 1
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] > 1} { set free 0 }
+        }
+        if {!$free} continue
+        lassign [$inst getLocation] cx cy
+        lappend found [list [expr {abs($cx - $x) + abs($cy - $y)}] [$inst getName]]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set names [lmap entry [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]] {
+        format "%s (%.0f um)" [lindex $entry 1] [expr {[lindex $entry 0] / double($dbu)}]
+    }]
+    return [expr {[llength $names] ? [join $names {, }] : "none free"}]
+}
+
 # Plant a fault for the fault demonstrations
 if {[info exists ::env(M1_FAULT_TCL)] && $::env(M1_FAULT_TCL) ne ""} {
     puts "eco: sourcing $::env(M1_FAULT_TCL) to plant a fault"
@@ -222,6 +246,10 @@ if {$violations} {
     set channel [open $flow_dir/reports/9_final_antenna.rpt]
     foreach {match name} [regexp -all -line -inline {^Net: (\S+)} [read $channel]] {
         puts "eco: antenna violation left on [expr {[dict exists $skip $name] ? "changed" : "unchanged"}] net $name"
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]]} {
+            puts "eco:   nearest spare diodes: [nearest_spares sg13g2_antennanp [lindex [$net getITerms] 0] 3]"
+        }
     }
     close $channel
     error "eco: $violations antenna violations left; jumpers did not clear them, so rewire a spare diode (sg13g2_antennanp named spare_*) to each net"
@@ -274,6 +302,10 @@ foreach timing_mode {func shift} {
         foreach path [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 5 -endpoint_path_count 1 -slack_max 0] {
             puts [format "eco: %s %s miss at %s, %.3f ns at %s" $timing_mode $what [get_full_name [$path pin]] \
                 [sta::time_sta_ui [$path slack]] $scene]
+            set db_pin [sta::sta_to_db_pin [$path pin]]
+            if {$kind eq "min" && $db_pin ne "NULL" && $db_pin ne ""} {
+                puts "eco:   nearest spare delay cells: [nearest_spares sg13g2_dlygate4sd3_1 $db_pin 3]"
+            }
         }
         lappend misses [format "%s %s %.3f ns at %s" $timing_mode $what $slack $scene]
     }

@@ -65,14 +65,30 @@ close $channel
 progress "$markers router violations"
 if {$markers} { error "eco scratch: $markers router violations on the changed nets, see $flow_dir/reports/eco_scratch_drc.rpt" }
 
-# Count the open nets and antennas
+# Repair antennas of the routed wires by jumpers
+# The global route's own check can miss what the routed wire breaks, so up to two rounds of jumpers
+# follow the detailed route, each routed again. A violation left is for eco.tcl to report.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $flow_dir/reports/eco_scratch_antenna.rpt]
+    if {![string is integer -strict $violations]} { error "eco scratch: check_antennas gave no count" }
+    progress "$violations antenna violations on the changed nets after route $round"
+    if {!$violations || $round == 3} break
+    repair_antennas sg13g2_antennanp -jumper_only -iterations 1
+    if {[llength [$block getInsts]] != $cells_before} { error "eco scratch: the antenna repair added cells" }
+    detailed_route -output_drc $flow_dir/reports/eco_scratch_drc.rpt -verbose 1
+    set channel [open $flow_dir/reports/eco_scratch_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    if {$markers} { error "eco scratch: $markers router violations after the jumper repair, see $flow_dir/reports/eco_scratch_drc.rpt" }
+}
+
+# Check the open nets
+# A jumper repair takes the wire of the net that it mends, and the next route lays it again.
 set open {}
 dict for {net flag} $changed {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { lappend open [$net getName] }
 }
 if {[llength $open]} { error "eco scratch: changed nets left without wire: [join $open { }]" }
-set violations [check_antennas -report_file $flow_dir/reports/eco_scratch_antenna.rpt]
-progress "$violations antenna violations on the changed nets"
 
 write_def $routed_def
 progress "wrote $routed_def"
