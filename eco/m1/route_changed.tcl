@@ -1,6 +1,4 @@
 # Metal revision scratch route
-# Run by eco/m1/eco.tcl. Reads the patched DEF, holds every net but the changed ones as special
-# wiring, routes the changed nets and writes the routed DEF, from which eco.tcl takes their wires.
 source flow/setup.tcl
 source eco/m1/wires.tcl
 set threads [expr {[info exists ::env(BACK_END_THREADS)] ? $::env(BACK_END_THREADS) : 4}]
