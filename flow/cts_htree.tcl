@@ -47,6 +47,18 @@ foreach {role inst} [find_macros] {
 }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins taken off core_clk"
 
+# Take the spare flops off the clock
+# As sinks of the tree builder, the 130 spare flops changed its clusters by the scheduler, where one
+# buffer above the middle SRAM row came to drive leaves below it and 30 registers came 1.0 ns late at
+# global route (run spare-2). Hung on the nearest leaf after the tree is built, they leave the tree as
+# it is without them.
+set spare_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} { lappend spare_clocks $iterm }
+}
+foreach iterm $spare_clocks { $iterm disconnect }
+puts "clock tree: [llength $spare_clocks] spare flop clock pins taken off core_clk"
+
 # Read the floorplan
 proc macro_box {inst} {
     set box [$inst getBBox]
@@ -403,8 +415,8 @@ while {[llength $nets]} {
 }
 puts "clock tree: [dict size $leaves] leaf nets on the ungated core_clk tree"
 
-# Hang each SRAM clock pin on the nearest leaf net with room under the fanout limit
-foreach iterm $sram_clocks {
+# Hang each SRAM clock pin and spare flop on the nearest leaf net with room under the fanout limit
+foreach iterm [concat $sram_clocks $spare_clocks] {
     lassign [pin_centre $iterm] x y
     set best ""
     set best_distance 1e30

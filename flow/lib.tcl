@@ -126,3 +126,16 @@ proc find_macros {} {
     }
     return $found
 }
+
+# Fix the spares again after an antenna repair
+# repair_antennas leaves each cell whose gate it protects PLACED, and a spare left so could be moved
+# by the next legalization. Returns the number set back.
+proc hold_spares {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+    return $held
+}

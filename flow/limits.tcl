@@ -113,6 +113,11 @@ proc repair_extracted_limits {skip prefix held_name} {
             dict set done $net 1
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            if {[$net isDoNotTouch] || [$inst isDoNotTouch]} {
+                puts "limits: [$net getName] is held and keeps its driver $master"
+                incr left
+                continue
+            }
             if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
                 set bigger [expr {$size == 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
                 replace_cell [$inst getName] $bigger
@@ -124,11 +129,6 @@ proc repair_extracted_limits {skip prefix held_name} {
             }
             if {[llength [$net getBTerms]]} {
                 puts "limits: [$net getName] reaches a port and keeps its driver $master"
-                incr left
-                continue
-            }
-            if {[$net isDoNotTouch] || [$inst isDoNotTouch]} {
-                puts "limits: [$net getName] is held and keeps its driver $master"
                 incr left
                 continue
             }
@@ -213,7 +213,7 @@ proc repair_fanout {skip prefix} {
     foreach row $rows {
         lassign $row name limit fanout
         set net [limit_net $name]
-        if {$net eq "NULL" || [dict exists $skip $net]} {
+        if {$net eq "NULL" || [dict exists $skip $net] || [$net isDoNotTouch]} {
             puts "limits: $name keeps $fanout loads, its net is held"
             incr left
             continue

@@ -97,7 +97,7 @@ if {$step eq "trunk"} {
         set aside [set_guides_aside $routed]
         set status [trunk_cell_status $trunk]
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        puts "antennas: [restore_cell_status $status] trunk cells given back their status"
+        puts "antennas: [restore_cell_status $status] trunk cells given back their status, [hold_spares] spares fixed again"
         restore_guides $aside
         detailed_placement
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -162,6 +162,7 @@ for {set round 1} {$round <= 2} {incr round} {
     } else {
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     }
+    puts "antennas: [hold_spares] spares fixed again"
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

@@ -98,6 +98,7 @@ route_all
 
 # Repair antennas with a margin
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+puts "antennas: [hold_spares] spares fixed again"
 
 # Trim the tree on global-route parasitics
 # Global-route arrivals rank the sinks far better than the tree stage's estimate (run clock-3). Each
@@ -155,6 +156,7 @@ if {[cell_masters] ne $masters} {
     detailed_placement
     route_all
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    puts "antennas: [hold_spares] spares fixed again"
     puts "global route: routed again after the design repair"
 } else {
     puts "global route: the design repair changed no cell"

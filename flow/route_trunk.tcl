@@ -170,6 +170,7 @@ proc repair_antennas_beside_trunk {args} {
     set status [trunk_cell_status $trunk]
     set code [catch {repair_antennas {*}$args} result options]
     set restored [restore_cell_status $status]
+    set spares [hold_spares]
     set doubled {}
     dict for {net wire} $aside {
         if {[$net getWire] ne "NULL"} {
@@ -180,7 +181,8 @@ proc repair_antennas_beside_trunk {args} {
     }
     if {[llength $doubled]} { error "trunk nets got a wire during the antenna repair: [join [lrange $doubled 0 9] { }]" }
     puts "antennas: repaired with the wires of [dict size $aside] trunk nets set aside, $routed routed trunk nets\
-        and $guided guided again for a violation repaired with the rest, $restored trunk cells given back their status"
+        and $guided guided again for a violation repaired with the rest, $restored trunk cells given back their status,\
+        $spares spares fixed again"
     return -options $options $result
 }
 
