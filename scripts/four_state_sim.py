@@ -72,6 +72,8 @@ def run_logged(command, log, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the RTL through reset and light traffic")
     parser.add_argument("--work", default="build/checks/four-state", help="scratch folder")
+    parser.add_argument("--design", default="design.json", help="design file naming the RTL, such as a patched copy's")
+    parser.add_argument("--bench", default=str(BENCH.relative_to(ROOT)), help="four-state testbench")
     parser.add_argument("--drop-reset", metavar="FILE:SIGNAL",
                         help="simulate a copy of FILE in which SIGNAL has no reset")
     parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for the simulation")
@@ -91,7 +93,13 @@ def main():
     kit = kit_paths()
 
     # Collect the RTL, with the planted fault if asked
-    design = json.loads((ROOT / "design.json").read_text())
+    design_file = ROOT / args.design
+    if not design_file.exists():
+        fail(f"{args.design} is missing")
+    design = json.loads(design_file.read_text())
+    bench = ROOT / args.bench
+    if not bench.exists():
+        fail(f"{args.bench} is missing")
     files = [ROOT / name for name in design["files"]]
     if args.drop_reset:
         source, _, signal = args.drop_reset.partition(":")
@@ -131,7 +139,7 @@ def main():
     # Compile with the kit's SRAM and clock gate models
     say("compiling with Icarus and the kit's SRAM and clock gate models")
     simulation = work / "four_state.vvp"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(simulation), "-s", "four_state_tb", str(BENCH),
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(simulation), "-s", "four_state_tb", str(bench),
                str(elaborated), *[str(name) for name in macros + behaviour],
                "-l", str(cell_models[0]), "-l", str(cell_models[1])]
     if run_logged(command, work / "iverilog.log", 600) != 0 or not simulation.exists():
