@@ -1,14 +1,67 @@
 include = "signoff/rxfec.limits.toml"
 # Metal revision 1, the patched copy that make builds
-design = "build/m1/design.json"
+design = "$m1/design.json"
+
+[vars]
+# Patched copy, the revision's flow folder and its final database
+m1 = "build/m1"
+m1_flow = "$m1/flow"
+final_odb = "$m1_flow/9_final.odb"
+# Clock figures of release 1.3's archive, which make m1-base-clocks measures with this configuration
+# and --only clocks, for -D. The defaults name no figure, so a run without them fails its clock goals.
+base_clock_latency_ns = "archive_clock_latency_ns"
+base_clock_skew_ns = "archive_clock_skew_ns"
+base_clock_slew_ps = "archive_clock_slew_ps"
 
 [files]
-synth = "build/m1/flow/1_synth.v"
-odb = "build/m1/flow/9_final.odb"
-gds = "build/m1/flow/9_final.gds"
+synth = "$m1/flow/1_synth.v"
+odb = "$final_odb"
+gds = "$m1_flow/9_final.gds"
 
 # Frozen base
-# Release 1.3's archived database, against which the metal-only change is judged.
+# Release 1.3's archived database, as eco/m1/eco.tcl decompresses it after checking its sha256.
+# The revision rewires spare cells on Metal1 to Metal5 only, so the supply straps on TopMetal1 and
+# their vias stay too.
+[frozen]
+start = "$m1_flow/base.odb"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
+
+# Metal-only change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Clock figures no worse than the archive's
+# A rewired net loads the clock wires beside it, which moved the mean latency by 0.4 fs in a trial
+# on release 1.2, so each figure may grow by half a picosecond, below the clock report's precision.
+# The command gives no figure of the rule report, and make m1-rules holds its three counts at zero.
+[[goal]]
+figure = "clock_latency_over_base_ns"
+value = "clock_latency_ns - $base_clock_latency_ns"
+max = 0.0005
+
+[[goal]]
+figure = "clock_skew_over_base_ns"
+value = "clock_skew_ns - $base_clock_skew_ns"
+max = 0.0005
+
+[[goal]]
+figure = "clock_slew_over_base_ps"
+value = "clock_slew_ps - $base_clock_slew_ps"
+max = 0.5
 
 # Modes
 [[mode]]
