@@ -125,5 +125,6 @@ include scripts/checks.mk
 
 # Metal revision 1, built from a patched copy of the frozen sources
 include scripts/spares.mk
+include flow/archive.mk
 include eco/m1/m1.mk
 include eco/m1/eco.mk
