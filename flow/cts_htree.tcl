@@ -47,18 +47,6 @@ foreach {role inst} [find_macros] {
 }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins taken off core_clk"
 
-# Take the spare flops off the clock
-# As sinks of the tree builder, the 130 spare flops changed its clusters by the scheduler, where one
-# buffer above the middle SRAM row came to drive leaves below it and 30 registers came 1.0 ns late at
-# global route (run spare-2). Hung on the nearest leaf after the tree is built, they leave the tree as
-# it is without them.
-set spare_clocks {}
-foreach iterm [$clock_net getITerms] {
-    if {[string match spare_* [[$iterm getInst] getName]]} { lappend spare_clocks $iterm }
-}
-foreach iterm $spare_clocks { $iterm disconnect }
-puts "clock tree: [llength $spare_clocks] spare flop clock pins taken off core_clk"
-
 # Read the floorplan
 proc macro_box {inst} {
     set box [$inst getBBox]
@@ -440,68 +428,8 @@ foreach iterm $sram_clocks {
         [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
 
-# Hang each spare flop on a leaf beside it
-# Most leaves are full, and the nearest leaf with room lay 69 um away in the median and up to 325 um,
-# which dragged its buffer away from its registers. A spare flop takes the nearest leaf net when it has
-# room within 60 um. Otherwise it gets a leaf buffer of its own beside it, driven from the net that
-# drives the nearest leaf whose driving net has room within 150 um, so that it has as many stages as its
-# neighbours. Failing both, it joins the nearest leaf, and the fanout split below puts a level under it.
-source flow/fanout_tree.tcl
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-proc net_loads {net} {
-    return [expr {[llength [$net getITerms]] - 1}]
-}
-set shared 0
-set own 0
-set overloaded 0
-foreach iterm $spare_clocks {
-    lassign [pin_centre $iterm] x y
-    set ranked {}
-    dict for {net loads} $leaves {
-        lassign [pin_centre [net_driver $net]] leaf_x leaf_y
-        lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
-    }
-    set ranked [lsort -real -index 0 $ranked]
-    lassign [lindex $ranked 0] distance net
-    if {$distance <= 60.0 && [net_loads $net] < 8} {
-        $iterm connect $net
-        dict incr leaves $net
-        incr shared
-        continue
-    }
-    set parent ""
-    foreach entry $ranked {
-        set input [[[net_driver [lindex $entry 1]] getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [net_loads [$input getNet]] >= 8} continue
-        lassign [pin_centre [net_driver [$input getNet]]] parent_x parent_y
-        if {abs($parent_x - $x) + abs($parent_y - $y) > 150.0} continue
-        set parent [$input getNet]
-        break
-    }
-    if {$parent eq ""} {
-        $iterm connect $net
-        dict incr leaves $net
-        incr overloaded
-        continue
-    }
-    regsub {^spare_} [[$iterm getInst] getName] {} name
-    set buffer [place_new_cell clkbuf_spare_$name sg13g2_buf_8 [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-    set net [odb::dbNet_create $block clknet_spare_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    incr own
-}
-puts "clock tree: $shared spare flops on a leaf beside them, $own on leaf buffers of their own,\
-    $overloaded on a full leaf that the fanout split below takes apart"
-
 # Split clock buffers over the fanout limit
+source flow/fanout_tree.tcl
 puts "clock fanout: [split_clock_buffers 8] buffers split"
 
 # Bring the leaf buffers to their sinks
@@ -540,8 +468,9 @@ detailed_placement
 # Bring clock buffers back to their side of the SRAM rows
 # The legalizer can set a buffer whose place from the tree builder fell on an SRAM on the row's far side
 # from its loads. With the spare groups by the scheduler, lane_1's level-3 buffer went above the middle
-# row and the eight leaves that it drives below the row came 1.0 ns late at global route (run spare-2).
-# A buffer whose straight line to the median of its loads crosses an SRAM moves to that median.
+# row and the leaves that it drives below the row came 1.0 ns late at global route (run spare-2).
+# A core_clk buffer whose straight line to the median of its loads crosses an SRAM moves to that median.
+# The ring clock's tree, which spans the middle row by design, is left as built.
 set macro_boxes [lmap inst [dict values [find_macros]] {
     set box [$inst getBBox]
     list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -559,29 +488,35 @@ proc crosses_macro {x0 y0 x1 y1} {
     }
     return 0
 }
+# A move changes the loads' median of the buffer above, so the search runs again until nothing moves.
 set returned 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [pin_centre $iterm] x y
-        lappend xs $x
-        lappend ys $y
+for {set pass 1} {$pass <= 5} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [string match *ring_clk* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [pin_centre $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+        lassign [terminal_centre [$inst findITerm X]] driver_x driver_y
+        if {hypot($x - $driver_x, $y - $driver_y) < 5.0 || ![crosses_macro $driver_x $driver_y $x $y]} continue
+        set box [$inst getBBox]
+        $inst setLocation [expr {round($x * $dbu - [$box getDX] / 2.0)}] [expr {round($y * $dbu - [$box getDY] / 2.0)}]
+        puts [format "clock tree: %s moved from (%.1f %.1f) across an SRAM to the median of its loads (%.1f %.1f)" \
+            [$inst getName] $driver_x $driver_y $x $y]
+        incr moved
     }
-    if {![llength $xs]} continue
-    set x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
-    set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
-    lassign [terminal_centre [$inst findITerm X]] driver_x driver_y
-    if {![crosses_macro $driver_x $driver_y $x $y]} continue
-    set box [$inst getBBox]
-    $inst setLocation [expr {round($x * $dbu - [$box getDX] / 2.0)}] [expr {round($y * $dbu - [$box getDY] / 2.0)}]
-    puts [format "clock tree: %s moved from (%.1f %.1f) across an SRAM to the median of its loads (%.1f %.1f)" \
-        [$inst getName] $driver_x $driver_y $x $y]
-    incr returned
+    incr returned $moved
+    if {!$moved} break
 }
 if {$returned} { detailed_placement }
 check_placement

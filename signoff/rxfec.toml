@@ -63,6 +63,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chains stitched after global placement"
 
+# Spare cells
+# The spare groups enter the netlist after global placement (flow/spares.tcl), so files.synth holds none
+# and the final netlist that structure, equiv and rtl read holds every one. Their inputs are tied, their
+# outputs drive nothing and the spare flops hold their reset asserted, so they need no [[allow]] entry and
+# no [[inserted]] hold. Structure, equiv and rtl passed with them on the placed trial database (run spare-1).
+
 # Port budgets in the modes that the specification leaves out
 # Scan ports in function mode carry no data; they keep the decoded output's budget so every chain end stays timed
 [[timing.port]]
