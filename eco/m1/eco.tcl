@@ -122,6 +122,28 @@ progress "[llength $changes] changes read from $::env(M1_CHANGES)"
 progress "[dump_wires $flow_dir/wires_before.txt] nets' wires recorded"
 progress "[dump_cells $flow_dir/cells_before.txt] cells recorded, fillers included"
 
+# Release the spares that the changes use
+# Spare cells and their tie nets are dont_touch in the base, which bars every connection to them.
+set released 0
+foreach change $changes {
+    lassign $change number command first second third
+    if {$command ni {connect disconnect}} continue
+    set inst [$block findInst $first]
+    set nets [list [[$inst findITerm $second] getNet]]
+    if {$command eq "connect"} { lappend nets [$block findNet $third] }
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr released
+    }
+    foreach net $nets {
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr released
+        }
+    }
+}
+progress "$released spare cells and tie nets released from dont_touch"
+
 # Apply the changes
 set changed {}
 foreach change $changes {

@@ -1,0 +1,256 @@
+# Metal revision 1 connection list
+# Writes eco/m1/changes.txt from release 1.3's archived database. The logic below is derived by hand
+# from the revision's RTL change. This script only finds the base's nets by the cells that drive or
+# read them and takes the nearest free spare of each kind.
+read_db $::env(M1_BASE_ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set lines {}
+set created {}
+
+proc inst {name} {
+    set found [$::block findInst $name]
+    if {$found eq "NULL"} { error "changes: no cell $name in the base" }
+    return $found
+}
+
+# Net on a pin of a base cell
+proc pin_net {name pin} {
+    set iterm [[inst $name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "changes: $name/$pin has no net" }
+    return [[$iterm getNet] getName]
+}
+
+proc place_of {name} {
+    set box [[inst $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc connect {name pin net} {
+    lappend ::lines "connect $name $pin $net"
+}
+
+proc new_net {net} {
+    if {[$::block findNet $net] ne "NULL"} { error "changes: net $net exists in the base" }
+    lappend ::lines "create_net $net"
+    return $net
+}
+
+# Free spares by kind, with their places
+set free {}
+foreach cell [$block getInsts] {
+    if {![regexp {^spare_g\d+_([a-z0-9]+)$} [$cell getName] -> kind]} continue
+    dict lappend free $kind [list [$cell getName] {*}[place_of [$cell getName]]]
+}
+
+# Take the nearest free spare of a kind
+proc take {kind x y} {
+    set best ""
+    set best_distance 1e30
+    foreach entry [dict get $::free $kind] {
+        lassign $entry name spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $entry
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "changes: no free spare $kind" }
+    dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
+    lappend ::lines [format "# %s for a cell at (%.0f %.0f), %.0f um away" [lindex $best 0] $x $y $best_distance]
+    return [lindex $best 0]
+}
+
+proc distance_to {kind x y} {
+    set best 1e30
+    foreach entry [dict get $::free $kind] {
+        lassign $entry name spare_x spare_y
+        set best [expr {min($best, abs($spare_x - $x) + abs($spare_y - $y))}]
+    }
+    return $best
+}
+
+# Base nets of the register block
+set address0 [pin_net {u_registers.address\[0\]$_DFFE_PN0P_} Q]
+set address0_n [pin_net _50861_ Y]
+set address1 [pin_net {u_registers.address\[1\]$_DFFE_PN0P_} Q]
+set address1_n [pin_net _47664_ Y]
+set address2 [pin_net {u_registers.address\[2\]$_DFFE_PN0P_} Q]
+set address3 [pin_net {u_registers.address\[3\]$_DFFE_PN0P_} Q]
+set upper8_zero [pin_net _51321_ Y]
+set upper4_zero [pin_net _51327_ Y]
+set execute_write [pin_net _51326_ Y]
+set respond [pin_net {u_registers.state\[1\]$_DFF_PN0_} Q]
+set fails_event [pin_net _51442_ Y]
+set drop_pulse [pin_net {u_input_path.u_writer.drop_pulse$_DFF_PN0_} Q]
+lassign [place_of {u_registers.write$_DFFE_PN0P_}] decode_x decode_y
+
+# Node identifier 0x16
+# The header compare's four-input NOR reads ring_in_data[10], [9], [15] and the inverse of [8]. For
+# 0x16 it reads the inverses of [10] and [9], and [8] itself, all of which the base already has.
+lappend lines "# node identifier 0x16"
+connect _64210_ A [pin_net _50915_ Y]
+connect _64210_ B [pin_net _50920_ Y]
+connect _64210_ D [pin_net _50925_ A]
+
+# ID 0x52F1
+# Bit 0 of the read-back register also rises for address 0 in the respond state.
+lappend lines "# ID 0x52F1"
+lassign [place_of {u_registers.access_read_data\[0\]$_DFFE_PP_}] x y
+set cell [take nand4 $x $y]
+connect $cell A $upper8_zero
+connect $cell B $upper4_zero
+connect $cell C $respond
+connect $cell D $address0_n
+connect $cell Y [new_net eco_id_read_n]
+set cell [take nor4 $x $y]
+connect $cell A eco_id_read_n
+connect $cell B $address3
+connect $cell C $address2
+connect $cell D $address1
+connect $cell Y [new_net eco_id_read]
+set old [pin_net {u_registers.access_read_data\[0\]$_DFFE_PP_} D]
+set cell [take or2 $x $y]
+connect $cell A $old
+connect $cell B eco_id_read
+connect $cell X [new_net eco_id_read_data0]
+connect {u_registers.access_read_data\[0\]$_DFFE_PP_} D eco_id_read_data0
+
+# Clearing writes
+# Address 5 or 6 with bit 2 set, bits 15 to 4 clear, in the execute state of a write.
+lappend lines "# clearing writes of FAILS (5) and DROPS (6)"
+set cell [take nand4 $decode_x $decode_y]
+connect $cell A $upper8_zero
+connect $cell B $upper4_zero
+connect $cell C $address2
+connect $cell D $execute_write
+connect $cell Y [new_net eco_clear_n]
+
+# Saturating, clearing counter
+# The base's next count is the flop's D net, an increment whose carry chain starts from the event net.
+# The chain's start reads the event only while the count is below 65,535. A clearing write loads the
+# event into bit 0 and clears the others. Clear nets and their inverses drive eight loads at most.
+proc counter {name event event_loads clear_inputs} {
+    lappend ::lines "# $name: saturation at 65,535 and clearing write"
+    set flops {}
+    for {set bit 0} {$bit < 16} {incr bit} { lappend flops "u_registers.$name\\\[$bit\\\]\$_DFFE_PN0P_" }
+    set xs [lmap flop $flops { lindex [place_of $flop] 0 }]
+    set ys [lmap flop $flops { lindex [place_of $flop] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / 16.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / 16.0}]
+
+    # Count at 65,535
+    set nands {}
+    for {set quarter 0} {$quarter < 4} {incr quarter} {
+        set group [lrange $flops [expr {4 * $quarter}] [expr {4 * $quarter + 3}]]
+        lassign [place_of [lindex $group 1]] group_x group_y
+        set cell [take nand4 $group_x $group_y]
+        foreach pin {A B C D} flop $group { connect $cell $pin [pin_net $flop Q] }
+        connect $cell Y [new_net eco_${name}_not_full$quarter]
+        lappend nands eco_${name}_not_full$quarter
+    }
+    set cell [take nor4 $x $y]
+    foreach pin {A B C D} net $nands { connect $cell $pin $net }
+    connect $cell Y [new_net eco_${name}_full]
+
+    # Event held off at 65,535
+    set cell [take mux2 $x $y]
+    connect $cell A0 $event
+    connect $cell S eco_${name}_full
+    connect $cell X [new_net eco_${name}_count]
+    foreach load $event_loads {
+        lassign $load load_cell load_pin
+        connect $load_cell $load_pin eco_${name}_count
+    }
+
+    # Clear nets
+    set clears {}
+    foreach copy {0 1} {
+        set cell [take nor4 $::decode_x $::decode_y]
+        foreach pin {A B C D} net $clear_inputs { connect $cell $pin $net }
+        connect $cell Y [new_net eco_${name}_clear$copy]
+        dict set clears eco_${name}_clear$copy 0
+    }
+    set inverses {}
+
+    # Bit 0 takes the event in a clearing write
+    set flop [lindex $flops 0]
+    lassign [place_of $flop] flop_x flop_y
+    set old [pin_net $flop D]
+    set cell [take mux2 $flop_x $flop_y]
+    connect $cell A0 $old
+    connect $cell A1 $event
+    connect $cell S eco_${name}_clear0
+    connect $cell X [new_net eco_${name}_next0]
+    connect $flop D eco_${name}_next0
+    dict incr clears eco_${name}_clear0
+
+    # Bits 1 to 15 are cleared, by the nearest and2, mux2 (A1 tied low) or nand2 with an inverter
+    for {set bit 1} {$bit < 16} {incr bit} {
+        set flop [lindex $flops $bit]
+        lassign [place_of $flop] flop_x flop_y
+        set old [pin_net $flop D]
+        set next [new_net eco_${name}_next$bit]
+        set options [list [list [distance_to and2 $flop_x $flop_y] and2] [list [distance_to mux2 $flop_x $flop_y] mux2] \
+            [list [expr {[distance_to nand2 $flop_x $flop_y] + 20}] nand2]]
+        set kind [lindex [lsort -real -index 0 $options] 0 1]
+        if {$kind eq "mux2"} {
+            set clear [lindex [lsort -integer -stride 2 -index 1 $clears] 0]
+            if {[dict get $clears $clear] >= 8} { set kind and2 }
+        }
+        if {$kind ne "mux2"} {
+            set inverse ""
+            dict for {net loads} $inverses { if {$loads < 8} { set inverse $net } }
+            if {$inverse eq ""} {
+                set clear [lindex [lsort -integer -stride 2 -index 1 $clears] 0]
+                set cell [take inv $::decode_x $::decode_y]
+                set inverse [new_net eco_${name}_keep[dict size $inverses]]
+                connect $cell A $clear
+                connect $cell Y $inverse
+                dict incr clears $clear
+                dict set inverses $inverse 0
+            }
+        }
+        switch $kind {
+            mux2 {
+                set cell [take mux2 $flop_x $flop_y]
+                connect $cell A0 $old
+                connect $cell S $clear
+                connect $cell X $next
+                dict incr clears $clear
+            }
+            and2 {
+                set cell [take and2 $flop_x $flop_y]
+                connect $cell A $old
+                connect $cell B $inverse
+                connect $cell X $next
+                dict incr inverses $inverse
+            }
+            nand2 {
+                set cell [take nand2 $flop_x $flop_y]
+                connect $cell A $old
+                connect $cell B $inverse
+                connect $cell Y [new_net eco_${name}_next${bit}_n]
+                set cell [take inv $flop_x $flop_y]
+                connect $cell A eco_${name}_next${bit}_n
+                connect $cell Y $next
+                dict incr inverses $inverse
+            }
+        }
+        connect $flop D $next
+    }
+    dict for {net loads} [dict merge $clears $inverses] {
+        if {$loads > 8} { error "changes: $net drives $loads loads" }
+    }
+}
+
+counter fails $fails_event {{_51445_ A} {_51489_ B}} [list eco_clear_n $address3 $address1 $address0_n]
+counter drops $drop_pulse {{_51492_ B} {_51544_ B}} [list eco_clear_n $address3 $address1_n $address0]
+
+# Write the list
+set channel [open $::env(M1_CHANGES_OUT) w]
+puts $channel "# Metal revision 1: changed connections of release 1.3's archived database"
+puts $channel "# Generated by eco/m1/make_changes.tcl from the archive; the logic is derived by hand there."
+puts $channel [join $lines "\n"]
+close $channel
+puts "changes: [llength [lsearch -all $lines connect*]] connections and [llength [lsearch -all $lines create_net*]] new nets in $::env(M1_CHANGES_OUT)"
