@@ -128,3 +128,4 @@ include scripts/spares.mk
 include flow/archive.mk
 include eco/m1/m1.mk
 include eco/m1/eco.mk
+include eco/m1/signoff.mk
