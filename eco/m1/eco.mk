@@ -6,7 +6,7 @@
 # M1_BASE is release 1.3's archived final database (.odb, .odb.gz, .odb.xz or .odb.zst), and
 # M1_BASE_SHA256 holds the sha256 of its decompressed .odb in the form that sha256sum writes.
 M1_FLOW_DIR ?= $(M1_DIR)/flow
-M1_BASE ?=
+M1_BASE ?= archive/release-1.3/9_final.odb.xz
 M1_BASE_SHA256 ?= $(if $(M1_BASE),$(basename $(M1_BASE)).sha256)
 M1_CHANGES ?= eco/m1/changes.txt
 M1_ECO_THREADS ?= 4
@@ -96,3 +96,14 @@ m1-faults: $(M1_BASE) $(M1_BASE_SHA256) $(M1_ECO_FAULT_LIST) $(M1_ECO_SCRIPTS) t
 	grep -q "^eco: antenna violation left on changed net eco_fault_antenna$$" $(M1_ECO_FAULTS)/antenna.log
 	@echo "m1 fault: a driverless 900 um net stopped on its antenna violation"
 	@echo "m1-faults: every stop was seen on its bad input"
+
+# Connection list
+# Derived by hand in eco/m1/make_changes.tcl, which names the archive's nets by the cells around them
+# and takes the nearest free spares. The committed list is this rule's output.
+.PHONY: m1-changes
+m1-changes: $(M1_BASE) eco/m1/make_changes.tcl
+	@test -n "$(M1_BASE)" || { echo "m1: set M1_BASE to release 1.3's archived database"; exit 1; }
+	mkdir -p $(M1_FLOW_DIR)/changes
+	xz -dc $(M1_BASE) > $(M1_FLOW_DIR)/changes/base.odb
+	M1_BASE_ODB=$(M1_FLOW_DIR)/changes/base.odb M1_CHANGES_OUT=eco/m1/changes.txt \
+		openroad -no_init -exit -threads 1 eco/m1/make_changes.tcl
