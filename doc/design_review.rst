@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. Findings 57 to 63 came from an eighth reading, of commits 9c1cb42, 9e0baf2 and 0158076 (the trunk step's retry over the box of a net's pins, and the trunk's wires set aside in every antenna repair), by a reader who had no part in them, against the records of route-9, route-10 and signoff-17 and with test sessions on copies of signoff-18's databases. Findings 64 to 66 came from a ninth reading, of commit 90d0922 (the fixes of findings 57 to 62), by a reader who had no part in it, with test sessions on copies of signoff-19's databases. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. Findings 57 to 63 came from an eighth reading, of commits 9c1cb42, 9e0baf2 and 0158076 (the trunk step's retry over the box of a net's pins, and the trunk's wires set aside in every antenna repair), by a reader who had no part in them, against the records of route-9, route-10 and signoff-17 and with test sessions on copies of signoff-18's databases. Findings 64 to 66 came from a ninth reading, of commit 90d0922 (the fixes of findings 57 to 62), by a reader who had no part in it, with test sessions on copies of signoff-19's databases. Findings 67 to 70 came from a reading of the plan's spare-cell base and metal revision 1 by a reader who had the requirements and the whole plan. Findings 71 to 75 came from a reading of the spare stage and its changes to the flow and scripts at commit d11943d, by a reader who had no part in them, against the databases of the release run signoff-22 up to its tree stage. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,48 @@ The plan was reviewed before design work by readers who had only the requirement
      - low
      - Fixed at commit 70403f7. Every repair beside the trunk records the trunk cells' placement status and gives it back after the repair.
      - The same case on the fixed script: 2,394 trunk cells FIRM after the repair and after legalization. The whole trunk step with the ratio lowered gave back the status of 8 cells after its first repair and 1 after its second.
+   * - 67
+     - The metal revision is drawn on a rebuild. Five clean builds of one commit gave two routed outcomes, and the ECO passes' routes do not repeat even from identical input, so a rebuild's diodes, hold cells and sizes can differ from the released base. The new metal would then fit no wafer that was made, while the frozen check, LVS and DRC all pass.
+     - high
+     - Release 1.3's final database is archived in the repository, compressed, with the sha256 of the decompressed database and a manifest of its run and commit (``make archive``). The ECO script starts from the archive, stops when it differs from the sha256, and ``[frozen]`` compares the revision with it.
+     - ``make check-archive-fault`` (one byte changed in a copy of the archive) and the ECO script's checksum stop in ``make m1-faults``.
+   * - 68
+     - A spare scan flop with its clock tied low is an unclocked register pin to ``check_setup``, which the command's constrained check and CI's check fail. The stitcher, the floorplan check and the scan shift simulation take every scan flop for a chain member and stop. Under dont_touch the flop stops the tree builder.
+     - high
+     - The spare flop hangs on ``core_clk`` and the tree builder clocks it from the nearest leaf. Its data, scan data, scan enable and reset are tied low, so it stays in reset. It is fixed, not dont_touch. The scan scripts skip ``spare_*`` flops by name and print the count.
+     - The trial's first placement had the flops' clock pins open (their pin type is CLOCK), and the command's structure check named 130 undriven pins. The floorplan check and the scan shift simulation print "130 spare flops skipped by name"; ``make scan-sim-fault`` puts a spare flop on a chain and fails; the clock script counts the spare flops among the sinks and fails on one without an arrival (``make check-spare-faults``).
+   * - 69
+     - Once ``FAILS`` or ``DROPS`` saturates, only ``core_rst_n`` clears it, and that reset drops every block in flight and the configuration. Firmware again cannot tell a failed link from a healthy one.
+     - medium
+     - A write of any value clears ``FAILS`` or ``DROPS``. An event in the cycle of the clearing write is counted, so the register reads 1. The fix takes about 50 gates, so the groups by the register block must hold them.
+     - The patched bench's ``registers`` run (saturation of ``DROPS``, clearing writes, drops beside clearing writes) and the long run ``fails_long`` outside the sign-off bench (``FAILS`` held at 65,535). The connection list uses 68 spare cells, with a median distance of 43 um on the trial's database.
+   * - 70
+     - 2% of the placed count (about 64 groups, 200 um apart) leaves about 1 mm2 of logic up to 145 um from a group, and its tie cells (about 350) were not counted.
+     - medium
+     - The budget comes from the reach: about 100 groups and their tie cells, denser by the control units. The plan's size section gives the derivation and the counts.
+     - ``make spare-report`` on the placed and final databases gives the largest distance and the cells beyond 100 um, and the spare cells of each kind within 150 um of each control unit.
+   * - 71
+     - The greedy cover stops when the best place covers fewer than ten cells, and its candidates lie on every tenth row at 40 um steps, so isolated cells stay beyond 100 um where a group would fit. On signoff-22's ``3_spare`` the 130 groups leave 173 cells beyond 100 um, and a site-by-site search gives 130 of them a group within 100 um with about 40 more groups. ``wire4250`` on the west edge is 265.8 um from a group on ``5_place``, and a group fits 20.4 um from it.
+     - medium
+     - Kept in release 1.3, whose base is on masks once released. The reach of 100 um is open, and the spare report fails on it (finding 73). The next base change can cover the remaining cells one by one after the greedy pass, at about 40 more groups.
+     - ``make spare-report`` on signoff-22's databases (see its record), and the pending row ``spares-reach``.
+   * - 72
+     - ``u_output_unit`` keeps 22 column registers in the 40 um east gap of the middle SRAM row, and 5 of its cells lie beyond 150 um of every group, the farthest 242.7 um. The stage counts the unit's groups from the median of its 517 flops, 724 um east of those registers, so it reports the unit as served.
+     - medium
+     - Kept in release 1.3, with finding 71. A group of the same cells on four rows, about 27 um wide, fits the 32 um of rows in the gap, and each unit can be judged by its farthest cell.
+     - The spare report judges each control unit by its farthest cell (finding 73) and fails for ``u_output_unit``.
+   * - 73
+     - The spare report printed the reach and the per-unit counts but failed on neither: on signoff-22's ``5_place`` it printed 299 cells beyond 100 um and ended in PASS, and a database without the groups near a control unit would pass too.
+     - medium
+     - Fixed: the report fails on a logic cell beyond 100 um, and on a control unit with fewer than ten groups within 150 um or with a cell beyond 150 um of every group.
+     - ``make check-spare-faults`` removes the groups round ``u_ring_node`` from a copy and the report fails naming the unit.
+   * - 74
+     - The tree stage's move of clock buffers across SRAM rows judges a buffer by the point made of its loads' median x and median y, which can lie inside an SRAM when no load is across one. In signoff-22 ``clkbuf_3_2_0_clknet_trunk_lane_1`` was moved over ``pm1`` and back into it in the step's passes, and only the legalizer put it below the row again. The placement after the last legalization is not checked.
+     - low
+     - Kept in release 1.3: in signoff-22 every buffer ended on its loads' side, and a change would alter the base's tree. The next change of the tree stage can move buffers from the leaves up, judge a buffer by the side of most of its loads, and check again after the legalization.
+     - The arrivals at global route in signoff-22's record.
+   * - 75
+     - The comment on spares in ``signoff/rxfec.toml`` said that structure, equiv and rtl had passed on the placed trial database, but equiv and rtl passed only on the first trial, whose spare flops had no clock yet, and that output was not kept.
+     - low
+     - Fixed: the comment says what each trial showed, and the release run judges all three.
+     - signoff-22's structure, equiv and rtl.

@@ -236,6 +236,33 @@ The block as built is above that first estimate. Synthesis gives 34,017 cells wi
 
 ``scripts/cell_classes.tcl`` made the signoff-18 column. The signoff-8 column came from a count whose script was not kept, and the same script gives that database 47,459 cells. Filler cells are not counted.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a functional change after the base layers are on masks can be made in the metal and via layers alone. The spares come in groups of 18 kit cells on two rows: one each of ``inv_1``, ``nand2_1``, ``nand3_1``, ``nand4_1``, ``nor2_1``, ``nor3_1``, ``nor4_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_8``, ``dlygate4sd3_1``, ``sdfrbp_1`` and ``antennanp``. Their 42 inputs hang on six ``tielo`` cells of the group's own, at most eight to a tie cell, and their outputs are left open. Two free sites stand between neighbours, so the padded kinds keep their padding clear of each other, and a group is 54.2 um wide.
+
+The number of groups follows from their reach. The standard-cell area is the core (4.29 mm2) less the SRAMs (1.43 mm2) and the keep-out (0.21 mm2), about 2.6 mm2. A triangular lattice that leaves no point more than 100 um from a group needs one group for each 26,000 um2 (2.6 times the square of the reach), so about 100 groups. The rows are broken by the SRAM rows and channels, so ``flow/spares.tcl`` does not lay a lattice. It takes every free place for a group on a 40 um grid along every tenth row, and chooses greedily the place that covers the most globally placed logic cells not yet within 100 um of a group, until the best place covers fewer than ten. That gave 105 groups. The control units then get groups of their own until each has ten within 150 um, because a fix of about 50 gates there takes the and, mux and four-input cells of about ten groups. ``u_registers``, ``u_ring_node``, ``u_decoder.u_scheduler`` and ``u_output_unit`` are found by their flops, at the median of each unit's flops. That adds 25 groups, 130 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 130
+   * - spare cells
+     - 2,340
+   * - their tie cells
+     - 780
+   * - share of the placed count
+     - 6.7%
+   * - groups within 150 um of ``u_registers``, ``u_ring_node``, scheduler, ``u_output_unit``
+     - 14, 10, 10, 10
+
+The spares with their tie cells are 6.7% of the placed count, above the estimate of 4%, because a group holds 18 cells rather than 15 and six tie cells. The greedy choice stops when the best place covers fewer than ten cells, so some isolated cells stay beyond 100 um of a group, and no group of two rows fits in the 40 um gaps of the middle SRAM row, where 22 of the output unit's column registers stand. The reach is therefore not met everywhere in release 1.3 (review findings 71 and 72, and the spare report's figures in the record of the release run).
+
+Spares are placed before the scan stitching and fixed (FIRM). Every spare but the flop is dont_touch, and so are the spare tie nets, so that no repair resizes, buffers or removes them. Antenna repair leaves the cells that it protects PLACED, so every repair is followed by a step that fixes the spares again. The spare flop is not dont_touch, which would stop the tree builder (ODB-0370). Its clock pin hangs on ``core_clk``, so the tree builder clocks it from the nearest leaf and the clock script counts it as a sink. Its data, scan data, scan enable and reset are tied low, so it stays in reset and its output is constant. The stitcher, the floorplan check and the scan shift simulation skip ``spare_*`` flops by name and print how many. ``make spare-report`` gives the groups, the kinds within 150 um of each control unit and the largest distance from a logic cell to a group, and fails if a spare moved, changed its master or lost its clock.
+
 Floorplan
 ---------
 

@@ -67,7 +67,8 @@ reason = "scan flops are swapped in at the floorplan and chains stitched after g
 # The spare groups enter the netlist after global placement (flow/spares.tcl), so files.synth holds none
 # and the final netlist that structure, equiv and rtl read holds every one. Their inputs are tied, their
 # outputs drive nothing and the spare flops hold their reset asserted, so they need no [[allow]] entry and
-# no [[inserted]] hold. Structure, equiv and rtl passed with them on the placed trial database (run spare-1).
+# no [[inserted]] hold. On the placed trials equiv and rtl passed with the spares in, before their flops had a
+# clock, and structure passed once the flops hung on core_clk (run spare-1).
 
 # Port budgets in the modes that the specification leaves out
 # Scan ports in function mode carry no data; they keep the decoded output's budget so every chain end stays timed
