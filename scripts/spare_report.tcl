@@ -118,93 +118,141 @@ lassign [clock_network $block core_clk] core_nets core_cells
 lassign [clock_network $block ring_clk] ring_nets ring_cells
 set clock_cells [dict merge $core_cells $ring_cells]
 
-# Distance from each logic cell to its nearest group
-# Logic cells are the placed standard cells other than spares, tie cells, fillers, decaps, antenna
-# diodes and the clock network's buffers, inverters and delay cells.
-set distances {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    if {[string match spare_* [$inst getName]] || [regexp {^sg13g2_(tie|fill|decap|antenna)} $master]} continue
-    if {[dict exists $clock_cells $inst]} continue
-    lassign [centre $inst] x y
+# Nearest group to a point, as {distance group}
+proc nearest_group {x y} {
     set best 1e30
     set nearest ""
-    dict for {group point} $group_centres {
+    dict for {group point} $::group_centres {
         set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
         if {$distance < $best} {
             set best $distance
             set nearest $group
         }
     }
-    lappend distances [list $best [$inst getName] $master $x $y $nearest]
+    return [list $best $nearest]
+}
+
+# Placed standard cells that a fix could use a spare for
+# Spares, tie cells, fillers, decaps and antenna diodes are left out.
+proc measured {inst} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} { return 0 }
+    return [expr {![regexp {^sg13g2_(tie|fill|decap|antenna)} [[$inst getMaster] getName]]}]
+}
+
+# Measure each logic cell's distance to its nearest group
+# Logic cells are the measured cells other than the clock network's buffers, inverters and delay cells.
+set distances {}
+foreach inst [$block getInsts] {
+    if {![measured $inst] || [dict exists $clock_cells $inst]} continue
+    lassign [centre $inst] x y
+    lassign [nearest_group $x $y] distance group
+    lappend distances [list $distance [$inst getName] [[$inst getMaster] getName] $x $y $group]
 }
 set distances [lsort -real -decreasing -index 0 $distances]
+
+# Check the reach from every logic cell
+# SPARE_REACH sets the limit in um for trials. The 100 and 150 um counts are printed whatever it is.
+set reach_limit [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 100}]
+if {![string is double -strict $reach_limit] || $reach_limit <= 0} {
+    error "spare report: SPARE_REACH must be a distance in um above 0, not '$reach_limit'"
+}
 if {![llength $distances] || ![dict size $group_centres]} {
-    result distance 0 "no logic cells or no groups to measure"
+    result reach 0 "[llength $distances] logic cells and [dict size $group_centres] groups, nothing to measure"
 } else {
+    set beyond_limit 0
     set beyond_100 0
     set beyond_150 0
     foreach entry $distances {
-        if {[lindex $entry 0] <= 100 * $dbu} break
-        incr beyond_100
-        if {[lindex $entry 0] > 150 * $dbu} { incr beyond_150 }
+        set distance [lindex $entry 0]
+        if {$distance <= min(100, $reach_limit) * $dbu} break
+        if {$distance > $reach_limit * $dbu} { incr beyond_limit }
+        if {$distance > 100 * $dbu} { incr beyond_100 }
+        if {$distance > 150 * $dbu} { incr beyond_150 }
     }
-    line [format "distance: %d logic cells, largest %.1f um to the nearest group centre, %d beyond 100 um, %d beyond 150 um" \
-        [llength $distances] [um [lindex $distances 0 0]] $beyond_100 $beyond_150]
+    result reach [expr {$beyond_limit == 0}] [format \
+        "%d of %d logic cells beyond the %g um limit from a group centre (%d beyond 100 um, %d beyond 150 um), largest %.1f um" \
+        $beyond_limit [llength $distances] $reach_limit $beyond_100 $beyond_150 [um [lindex $distances 0 0]]]
     foreach entry [lrange $distances 0 9] {
         lassign $entry distance name master x y group
         line [format "  %6.1f um  %s (%s) at (%.1f %.1f), nearest group g%s" [um $distance] $name $master [um $x] [um $y] $group]
     }
 }
 
-# Spare cells of each kind by the control units
-# A unit is found by its flops' names and placed at their median.
+# Collect the control units' cells
+# A unit's cells are the measured cells that carry its prefix, and its flops place it at their median.
 set units {
-    registers u_registers.*
-    ring_node u_ring_node.*
-    scheduler u_decoder.u_scheduler.*
-    output_unit u_output_unit.*
+    u_registers u_registers.*
+    u_ring_node u_ring_node.*
+    u_decoder.u_scheduler u_decoder.u_scheduler.*
+    u_output_unit u_output_unit.*
 }
+set unit_cells {}
 set unit_flops {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    if {![measured $inst]} continue
     dict for {unit pattern} $units {
-        if {[string match $pattern [$inst getName]]} { dict lappend unit_flops $unit [centre $inst] }
+        if {![string match $pattern [$inst getName]]} continue
+        dict lappend unit_cells $unit $inst
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { dict lappend unit_flops $unit [centre $inst] }
     }
 }
-set reach [expr {150 * $dbu}]
-set near {}
+
+# Check each unit's groups and the reach from its cells
+# A fix of about 50 gates takes cells from about ten groups, so ten groups must lie within 150 um of
+# the unit and every cell of the unit within 150 um of a group.
+set unit_reach [expr {150 * $dbu}]
+set unit_groups 10
+set unit_centres {}
 dict for {unit pattern} $units {
     if {![dict exists $unit_flops $unit]} {
-        result units 0 "no flops found for $unit ($pattern)"
+        result unit 0 "$unit: no flops named $pattern"
         continue
     }
     set flops [dict get $unit_flops $unit]
     set middle [expr {[llength $flops] / 2}]
     set ux [lindex [lsort -integer [lmap point $flops { lindex $point 0 }]] $middle]
     set uy [lindex [lsort -integer [lmap point $flops { lindex $point 1 }]] $middle]
+    dict set unit_centres $unit [list $ux $uy]
     set count 0
     dict for {group point} $group_centres {
-        if {hypot([lindex $point 0] - $ux, [lindex $point 1] - $uy) <= $reach} { incr count }
+        if {hypot([lindex $point 0] - $ux, [lindex $point 1] - $uy) <= $unit_reach} { incr count }
     }
-    line [format "unit %s: centre (%.1f %.1f) from %d flops, %d groups within 150 um" $unit [um $ux] [um $uy] \
-        [llength $flops] $count]
+    set cells [dict get $unit_cells $unit]
+    set far {}
+    set largest 0
+    foreach inst $cells {
+        lassign [centre $inst] x y
+        set distance [lindex [nearest_group $x $y] 0]
+        set largest [expr {max($largest, $distance)}]
+        if {$distance > $unit_reach} { lappend far [list $distance [$inst getName]] }
+    }
+    set far [lmap entry [lsort -real -decreasing -index 0 $far] { lindex $entry 1 }]
+    set worst [expr {[llength $far] ? " ([join [lrange $far 0 2] {, }])" : ""}]
+    result unit [expr {$count >= $unit_groups && ![llength $far]}] [format \
+        "%s: %d groups within 150 um of the median of %d flops at (%.1f %.1f), %d of %d cells beyond 150 um of a group%s, largest %.1f um" \
+        $unit $count [llength $flops] [um $ux] [um $uy] [llength $far] [llength $cells] $worst [um $largest]]
+}
+
+# Count spare cells of each kind by the control units
+set near {}
+dict for {unit point} $unit_centres {
+    lassign $point ux uy
     dict for {name entry} $spares {
         lassign $entry role group kind inst
         if {$role ne "cell"} continue
         lassign [centre $inst] x y
-        if {hypot($x - $ux, $y - $uy) <= $reach} { dict incr near $unit,$kind }
+        if {hypot($x - $ux, $y - $uy) <= $unit_reach} { dict incr near $unit,$kind }
     }
 }
+set width [tcl::mathfunc::max {*}[lmap unit [dict keys $units] { string length $unit }]]
 set header [format "  %-10s" kind]
-dict for {unit pattern} $units { append header [format " %12s" $unit] }
+dict for {unit pattern} $units { append header [format " %*s" $width $unit] }
 line "spare cells within 150 um of each unit:"
 line $header
 foreach kind [lsort [dict keys $cell_kinds]] {
     set row [format "  %-10s" $kind]
     dict for {unit pattern} $units {
-        append row [format " %12d" [expr {[dict exists $near $unit,$kind] ? [dict get $near $unit,$kind] : 0}]]
+        append row [format " %*d" $width [expr {[dict exists $near $unit,$kind] ? [dict get $near $unit,$kind] : 0}]]
     }
     line $row
 }
