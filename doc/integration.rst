@@ -125,3 +125,10 @@ The chip's antenna check sees the block only through the abstract, so each signa
 The timing models carry no on-chip variation and only the latest clock-to-output delay of each output, so output hold read from them is optimistic. Time the chip with propagated clocks, because with ideal clocks at the top the models' arcs lose the block's insertion delay. The models follow function mode, so they have no scan arcs.
 
 The hand-off reads its views back in a fresh session and fails on a mismatch. It passed every check in runs signoff-6, signoff-7 and signoff-8, and in signoff-17 (release 1.2) and signoff-19. The abstract's 154 pins agreed with the routed DEF in name, direction, layer, edge and position, the 812 reserved tracks were free in the abstract, and both blockage files agreed with the DEF's 816 blockages. Both timing models' ports agreed with the abstract's pins, and every budgeted port had a path through each model. Timed in a small top level against the port budgets, counted from the registers' mean clock arrival (1.795 ns for ``core_clk`` at the slow corner and 0.845 ns at the fast one in signoff-8, 1.794 ns and 0.845 ns before), no interface missed its budget at either corner. The GDS referenced the same ten SRAMs that the DEF places. From signoff-8 on, the read-back also recomputes each signal pin's gate and diffusion areas from the DEF's nets and the kit's views, and matched all 152 with the abstract; it does not recompute the metal areas.
+
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.3 the block holds 130 groups of spare cells (``spare_g*``), fixed in place, with their inputs tied low and their outputs open, so that a later functional change can be made in the metal and via layers alone. Each group holds one each of ``inv_1``, ``nand2_1`` to ``nand4_1``, ``nor2_1`` to ``nor4_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_8``, ``dlygate4sd3_1``, ``sdfrbp_1`` and ``antennanp``. The spare flops are clocked by ``core_clk`` and held in reset, so they count among the clock's sinks but hold no state. They are on no scan chain. The plan gives their number and reach.
+
+A metal revision starts from the archived final database of the release that it revises (``archive/release-1.3``), never from a rebuild, because the router does not repeat and a rebuild is not the base on the masks. Metal revision 1 (release 1.4) changes the node identifier to 0x16, ``ID`` to 0x52F1, and lets ``FAILS`` and ``DROPS`` stop at 65,535 and clear on a write, as the interface specification gives. Its base layers, cells, pins and clock tree are those of release 1.3. ``make m1-handoff`` writes its views into ``build/m1/flow/handoff``, beside the base's folder, with the same files and manifest.
