@@ -18,6 +18,7 @@ STYLE = {
     "clock_metal4": (0xe07020, True),
     "clock_metal5": (0x9020c0, True),
     "clock_low": (0x000000, True),
+    "revision": (0xe00000, True),
 }
 
 
@@ -43,6 +44,8 @@ def main():
                 box = box.enlarged(4.0, 4.0)
             if kind == "spare":
                 box = box.enlarged(3.0, 3.0)
+            if kind == "revision":
+                box = box.enlarged(1.5, 1.5)
             top.shapes(layers[kind]).insert(box)
             die = box if kind == "die" else die
     if die is None:

@@ -25,11 +25,20 @@ foreach inst [$block getInsts] {
 }
 
 # Draw the clock nets' wire segments, without vias
+# With IMAGE_NETS, a file of net names, those nets are drawn instead, as a revision's nets.
+set marked {}
+if {[info exists ::env(IMAGE_NETS)]} {
+    set names [open $::env(IMAGE_NETS)]
+    foreach name [split [string trim [read $names]] "\n"] { dict set marked $name 1 }
+    close $names
+}
 set segments 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[dict size $marked]} {
+        if {![dict exists $marked [$net getName]]} continue
+    } elseif {[$net getSigType] ne "CLOCK"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set paths [odb::dbWirePathItr]
@@ -40,11 +49,12 @@ foreach net [$block getNets] {
             if {[$shape isVia]} continue
             set layer [[$shape getTechLayer] getName]
             set kind [expr {$layer in {Metal4 Metal5} ? "clock_[string tolower $layer]" : "clock_low"}]
+            if {[dict size $marked]} { set kind revision }
             rectangle $channel $kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
             incr segments
         }
     }
 }
 close $channel
-if {!$segments} { error "no routed clock wire in $::env(IMAGE_DB)" }
-puts "routed picture: $segments clock wire segments written to $::env(IMAGE_SHAPES)"
+if {!$segments} { error "no routed wire to draw in $::env(IMAGE_DB)" }
+puts "routed picture: $segments wire segments written to $::env(IMAGE_SHAPES)"

@@ -45,7 +45,9 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 
 # Read the connection list
-# One change a line: connect INSTANCE PIN NET, disconnect INSTANCE PIN or create_net NET. Words are
+# One change a line: connect INSTANCE PIN NET, disconnect INSTANCE PIN, create_net NET or reroute NET.
+# A rerouted net keeps its pins and loses its wire, to give the changed nets access to pins that its
+# wire blocks. Words are
 # split at white space only, so names are written as the database spells them, escapes included. A
 # connect moves a pin that is on another net. Every line is checked before anything changes.
 lassign [trace_clock_trunk] trunk
@@ -100,6 +102,7 @@ foreach line $lines {
             net_fault $number [lindex $words 3]
         }
         disconnect/3 { pin_fault $number [lindex $words 1] [lindex $words 2] }
+        reroute/2 { net_fault $number [lindex $words 1] }
         create_net/2 {
             set name [lindex $words 1]
             if {[$block findNet $name] ne "NULL" || [dict exists $created $name]} {
@@ -152,6 +155,11 @@ foreach change $changes {
         create_net {
             dict set changed [odb::dbNet_create $block $first] 1
             puts "eco: net $first created"
+            continue
+        }
+        reroute {
+            dict set changed [$block findNet $first] 1
+            puts "eco: net $first rerouted beside the change"
             continue
         }
         connect -

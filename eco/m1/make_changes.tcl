@@ -70,6 +70,15 @@ proc distance_to {kind x y} {
     return $best
 }
 
+# Drive a net's new loads through a spare buf_8 beside the point given
+# The base's decode gates and the spares' one-strength gates are too weak for the new wires (run metal-1).
+proc buffered {net x y name} {
+    set cell [take buf $x $y]
+    connect $cell A $net
+    connect $cell X [new_net $name]
+    return $name
+}
+
 # Base nets of the register block
 set address0 [pin_net {u_registers.address\[0\]$_DFFE_PN0P_} Q]
 set address0_n [pin_net _50861_ Y]
@@ -84,6 +93,8 @@ set respond [pin_net {u_registers.state\[1\]$_DFF_PN0_} Q]
 set fails_event [pin_net _51442_ Y]
 set drop_pulse [pin_net {u_input_path.u_writer.drop_pulse$_DFF_PN0_} Q]
 lassign [place_of {u_registers.write$_DFFE_PN0P_}] decode_x decode_y
+set upper8_zero [buffered $upper8_zero $decode_x $decode_y eco_upper8_zero]
+set upper4_zero [buffered $upper4_zero $decode_x $decode_y eco_upper4_zero]
 
 # Node identifier 0x16
 # The header compare's four-input NOR reads ring_in_data[10], [9], [15] and the inverse of [8]. For
@@ -129,8 +140,9 @@ connect $cell Y [new_net eco_clear_n]
 # Saturating, clearing counter
 # The base's next count is the flop's D net, an increment whose carry chain starts from the event net.
 # The chain's start reads the event only while the count is below 65,535. A clearing write loads the
-# event into bit 0 and clears the others. Clear nets and their inverses drive eight loads at most.
-proc counter {name event event_loads clear_inputs} {
+# event into bit 0 and clears the others. Clear nets and their inverses are driven by spare buf_8
+# cells, eight loads at most.
+proc counter {name event event_gate event_loads clear_inputs} {
     lappend ::lines "# $name: saturation at 65,535 and clearing write"
     set flops {}
     for {set bit 0} {$bit < 16} {incr bit} { lappend flops "u_registers.$name\\\[$bit\\\]\$_DFFE_PN0P_" }
@@ -154,10 +166,26 @@ proc counter {name event event_loads clear_inputs} {
     connect $cell Y [new_net eco_${name}_full]
 
     # Event held off at 65,535
-    set cell [take mux2 $x $y]
-    connect $cell A0 $event
-    connect $cell S eco_${name}_full
-    connect $cell X [new_net eco_${name}_count]
+    # Where the event comes from a two-input NOR, a spare three-input NOR of its inputs and the full
+    # count takes its place on the chain, which keeps a mux stage off the carry chain. FAILS missed
+    # setup by 0.090 ns with the mux (run metal-1).
+    # The NOR stands by the chain's first cell and drives the chain through a spare buf_8, since the
+    # one-strength NOR alone gave the chain's start a slew of 0.72 ns.
+    lassign $event_gate gate_kind gate_cell
+    if {$gate_kind eq "nor2"} {
+        lassign [place_of [lindex $event_loads 0 0]] chain_x chain_y
+        set cell [take nor3 $chain_x $chain_y]
+        connect $cell A [pin_net $gate_cell A]
+        connect $cell B [pin_net $gate_cell B]
+        connect $cell C eco_${name}_full
+        connect $cell Y [new_net eco_${name}_count_gate]
+        buffered eco_${name}_count_gate $chain_x $chain_y eco_${name}_count
+    } else {
+        set cell [take mux2 $x $y]
+        connect $cell A0 $event
+        connect $cell S eco_${name}_full
+        connect $cell X [new_net eco_${name}_count]
+    }
     foreach load $event_loads {
         lassign $load load_cell load_pin
         connect $load_cell $load_pin eco_${name}_count
@@ -168,7 +196,8 @@ proc counter {name event event_loads clear_inputs} {
     foreach copy {0 1} {
         set cell [take nor4 $::decode_x $::decode_y]
         foreach pin {A B C D} net $clear_inputs { connect $cell $pin $net }
-        connect $cell Y [new_net eco_${name}_clear$copy]
+        connect $cell Y [new_net eco_${name}_clear${copy}_gate]
+        buffered eco_${name}_clear${copy}_gate $x $y eco_${name}_clear$copy
         dict set clears eco_${name}_clear$copy 0
     }
     set inverses {}
@@ -192,7 +221,7 @@ proc counter {name event event_loads clear_inputs} {
         set old [pin_net $flop D]
         set next [new_net eco_${name}_next$bit]
         set options [list [list [distance_to and2 $flop_x $flop_y] and2] [list [distance_to mux2 $flop_x $flop_y] mux2] \
-            [list [expr {[distance_to nand2 $flop_x $flop_y] + 20}] nand2]]
+            [list [expr {[distance_to nand2 $flop_x $flop_y] + 80}] nand2]]
         set kind [lindex [lsort -real -index 0 $options] 0 1]
         if {$kind eq "mux2"} {
             set clear [lindex [lsort -integer -stride 2 -index 1 $clears] 0]
@@ -203,10 +232,11 @@ proc counter {name event event_loads clear_inputs} {
             dict for {net loads} $inverses { if {$loads < 8} { set inverse $net } }
             if {$inverse eq ""} {
                 set clear [lindex [lsort -integer -stride 2 -index 1 $clears] 0]
-                set cell [take inv $::decode_x $::decode_y]
-                set inverse [new_net eco_${name}_keep[dict size $inverses]]
+                set cell [take inv $x $y]
+                set index [dict size $inverses]
                 connect $cell A $clear
-                connect $cell Y $inverse
+                connect $cell Y [new_net eco_${name}_keep${index}_gate]
+                set inverse [buffered eco_${name}_keep${index}_gate $x $y eco_${name}_keep$index]
                 dict incr clears $clear
                 dict set inverses $inverse 0
             }
@@ -244,8 +274,73 @@ proc counter {name event event_loads clear_inputs} {
     }
 }
 
-counter fails $fails_event {{_51445_ A} {_51489_ B}} [list eco_clear_n $address3 $address1 $address0_n]
-counter drops $drop_pulse {{_51492_ B} {_51544_ B}} [list eco_clear_n $address3 $address1_n $address0]
+counter fails $fails_event {nor2 _51442_} {{_51445_ A} {_51489_ B}} [list eco_clear_n $address3 $address1 $address0_n]
+counter drops $drop_pulse {flop {}} {{_51492_ B} {_51544_ B}} [list eco_clear_n $address3 $address1_n $address0]
+
+# Nets rerouted beside the change
+# A trial route of the changed nets alone, with every other wire held, left router violations against
+# these nets' wires at the pins that the change joins (run metal-1). They keep their pins and are
+# routed again with the changed nets.
+set beside {
+    {_00345_}
+    {_00364_}
+    {_00388_}
+    {_02171_}
+    {_20356_}
+    {_20370_}
+    {_20389_}
+    {_20400_}
+    {_20405_}
+    {_20505_}
+    {_20524_}
+    {_20551_}
+    {_20578_}
+    {_20581_}
+    {_20745_}
+    {_20762_}
+    {access_data\[6\]}
+    {bat_write_data\[14\]}
+    {bat_write_data\[17\]}
+    {net10491}
+    {net10551}
+    {net13889}
+    {net13892}
+    {net13951}
+    {net16065}
+    {net16069}
+    {net9983}
+    {u_input_path.u_demapper.bat.write_data\[19\]}
+    {u_registers.blocks\[13\]}
+    {u_registers.blocks\[15\]}
+    {u_registers.blocks\[2\]}
+    {u_registers.blocks\[8\]}
+}
+lappend lines "# nets rerouted beside the change"
+foreach net $beside {
+    if {[$block findNet $net] eq "NULL"} { error "changes: no net $net in the base" }
+    lappend lines "reroute $net"
+}
+
+# Antenna diodes
+# The routed revision left these nets over the antenna ratio after the router's jumpers (run metal-1),
+# so each gets the nearest spare diode, placed by its loads.
+set diodes {
+    {net16065}
+}
+lappend lines "# spare diodes on nets over the antenna ratio"
+foreach name $diodes {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "changes: no net $name in the base" }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [place_of [[$iterm getInst] getName]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set cell [take diode [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    connect $cell A $name
+}
 
 # Write the list
 set channel [open $::env(M1_CHANGES_OUT) w]
