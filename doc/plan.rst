@@ -263,6 +263,17 @@ The spares with their tie cells are 6.7% of the placed count, above the estimate
 
 Spares are placed before the scan stitching and fixed (FIRM). Every spare but the flop is dont_touch, and so are the spare tie nets, so that no repair resizes, buffers or removes them. Antenna repair leaves the cells that it protects PLACED, so every repair is followed by a step that fixes the spares again. The spare flop is not dont_touch, which would stop the tree builder (ODB-0370). Its clock pin hangs on ``core_clk``, so the tree builder clocks it from the nearest leaf and the clock script counts it as a sink. Its data, scan data, scan enable and reset are tied low, so it stays in reset and its output is constant. The stitcher, the floorplan check and the scan shift simulation skip ``spare_*`` flops by name and print how many. ``make spare-report`` gives the groups, the kinds within 150 um of each control unit and the largest distance from a logic cell to a group, and fails if a spare moved, changed its master or lost its clock.
 
+Metal revision 1
+----------------
+
+Release 1.4 changes the node identifier to 0x16, ``ID`` to 0x52F1, and lets ``FAILS`` and ``DROPS`` stop at 65,535 and clear on a write. The RTL, model and bench change is a patch in ``eco/m1``, and the layout change is made on release 1.3's archived database with spare cells alone. The gate-level change is derived by hand in ``eco/m1/make_changes.tcl`` from the base's netlist:
+
+- The header compare's four-input NOR reads the base's inverses of ``ring_in_data[10]`` and ``[9]`` and ``[8]`` itself, instead of the reverse.
+- Bit 0 of the read-back register is ORed with a decode of address 0 in the respond state, from the base's nets for address bits 15 to 4 clear.
+- Each counter's increment is an adder chain that starts from its event net. The chain starts from the event held off while a NAND4 and NOR4 tree sees all ones. A clearing write (address 5 or 6 in the execute state of a write) loads the event into bit 0 through a mux and clears bits 1 to 15 through AND gates (``and2``, a ``mux2`` with A1 tied low, or ``nand2`` and ``inv``).
+
+``make m1-changes`` takes the nearest free spare of each kind and writes ``eco/m1/changes.txt``, and ``make m1-eco`` rewires the archive by it, routes the changed nets with every other net held as special wiring, and checks that every other wire and every cell equals the base's. Nets whose held wires keep the router from a pin that the change joins are routed again with their pins unchanged, and named in the list.
+
 Floorplan
 ---------
 

@@ -557,6 +557,42 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      - 0 (862 rules), LVS clean
      - skew 0.424 ns and insertion 2.676 ns slow, 0.289 and 1.263 ns fast; 0 trunk, 0 padding, 0 reserved; cell area 989,830; 47,795 placed
+   * - spare-1
+     - 10cf0b8
+     - spare groups placed on signoff-21's global placement, detailed placement
+     - +0.102
+     - 0.00
+     - -0.704
+     -
+     -
+     - 130 groups, 2,340 spare cells, 780 tie cells; 2,341,807 um2 (55%)
+   * - spare-2
+     - e1e6d57
+     - tree and global route with the spare flops, four trials
+     -
+     -
+     -
+     - 0
+     -
+     - arrivals 2.023 to 3.386 ns with the spare flops as tree sinks, 2.088 to 2.539 ns with the move across SRAM rows
+   * - signoff-22
+     - b7c7169
+     - release 1.3: base part of make signoff in a clean clone, SIGNOFF PASS (28 passed), --release PASS (30 passed)
+     - +0.033
+     - 0.00
+     - +0.043
+     - 0
+     - 0, LVS clean
+     - skew 0.415 ns and insertion 2.676 ns over 9,093 sinks; 0 trunk, 0 padding, 0 reserved, 0 keep-out; 50,885 placed with 3,120 spares and ties
+   * - metal-1
+     - b0cead1
+     - metal revision 1's ECO on release 1.3's archive, five trials
+     - +0.033
+     - 0.00
+     - +0.043
+     -
+     - 0 router violations
+     - 77 spare cells rewired, 243 nets routed, every other wire and every cell as in the base
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
