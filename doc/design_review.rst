@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. Findings 57 to 63 came from an eighth reading, of commits 9c1cb42, 9e0baf2 and 0158076 (the trunk step's retry over the box of a net's pins, and the trunk's wires set aside in every antenna repair), by a reader who had no part in them, against the records of route-9, route-10 and signoff-17 and with test sessions on copies of signoff-18's databases. Findings 64 to 66 came from a ninth reading, of commit 90d0922 (the fixes of findings 57 to 62), by a reader who had no part in it, with test sessions on copies of signoff-19's databases. Findings 67 to 70 came from a reading of the plan's spare-cell base and metal revision 1 by a reader who had the requirements and the whole plan. Findings 71 to 75 came from a reading of the spare stage and its changes to the flow and scripts at commit d11943d, by a reader who had no part in them, against the databases of the release run signoff-22 up to its tree stage. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show with a failing case. Findings 13 to 16 came from a second reading of the plan against the requirements, after the first layout pass, and each was checked against the design as it then stood. Findings 17 to 21 came from a third reading, of the reset, tie-cell and clock changes to the plan and of the interface specification's reset rules, by a reader who had no part in those changes, with read-only timing sessions on the placed and globally routed block. Findings 22 to 26 came from a fourth reading, of the clock-leaf step in the tree stage and the ECO's repair of limits on extracted wires, by a reader who had no part in them, against the logs and databases of signoff-5. Findings 27 to 34 came from a fifth reading, of the hand-built tree's entry into the flow at commit ec387c5, by a reader who had no part in it, against the logs and databases of the clock-4 trials and of run clock-4g's tree stage. Findings 35 to 47 came from a sixth reading, of the trunk-first route (run route-5), the clock leaf split and the ECO changes up to commit f710dd1, by a reader who had no part in them, against the logs and databases of route-5, signoff-10 and signoff-12, with read-only timing sessions on them. Findings 48 to 56 came from a seventh reading, of commit d15e84f (the leaf split at global route, the trunk's wires kept in the ECO and the trunk-first route as the default), by a reader who had no part in it, against the logs of its trials and of signoff-13, with read-only timing sessions on the trial's database. Findings 57 to 63 came from an eighth reading, of commits 9c1cb42, 9e0baf2 and 0158076 (the trunk step's retry over the box of a net's pins, and the trunk's wires set aside in every antenna repair), by a reader who had no part in them, against the records of route-9, route-10 and signoff-17 and with test sessions on copies of signoff-18's databases. Findings 64 to 66 came from a ninth reading, of commit 90d0922 (the fixes of findings 57 to 62), by a reader who had no part in it, with test sessions on copies of signoff-19's databases. Findings 67 to 70 came from a reading of the plan's spare-cell base and metal revision 1 by a reader who had the requirements and the whole plan. Findings 71 to 75 came from a reading of the spare stage and its changes to the flow and scripts at commit d11943d, by a reader who had no part in them, against the databases of the release run signoff-22 up to its tree stage. Findings 76 to 81 came from a reading of metal revision 1's ECO script, connection list and sign-off configuration at commit b0cead1, by a reader who had no part in them, against the archive and the revision's database of run metal-1. The table keeps every finding, its fix in the plan or the reason it was kept, and the test or run that covers it. Where the cover does not exist yet, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Once ``FAILS`` or ``DROPS`` saturates, only ``core_rst_n`` clears it, and that reset drops every block in flight and the configuration. Firmware again cannot tell a failed link from a healthy one.
      - medium
      - A write of any value clears ``FAILS`` or ``DROPS``. An event in the cycle of the clearing write is counted, so the register reads 1. The fix takes about 50 gates, so the groups by the register block must hold them.
-     - The patched bench's ``registers`` run (saturation of ``DROPS``, clearing writes, drops beside clearing writes) and the long run ``fails_long`` outside the sign-off bench (``FAILS`` held at 65,535). The connection list uses 68 spare cells, with a median distance of 43 um on the trial's database.
+     - The patched bench's ``registers`` run (saturation of ``DROPS``, clearing writes, drops beside clearing writes) and the long run ``fails_long`` outside the sign-off bench (``FAILS`` held at 65,535). The connection list uses 78 spare cells, at a median of 44 um from the cells they serve (run metal-1).
    * - 70
      - 2% of the placed count (about 64 groups, 200 um apart) leaves about 1 mm2 of logic up to 145 um from a group, and its tie cells (about 350) were not counted.
      - medium
@@ -387,3 +387,33 @@ The plan was reviewed before design work by readers who had only the requirement
      - low
      - Fixed: the comment says what each trial showed, and the release run judges all three.
      - signoff-22's structure, equiv and rtl.
+   * - 76
+     - The checksum file was taken from beside whatever ``M1_BASE`` named, so another database with its own checksum file passed the checksum, the frozen check (whose start is the database that the script unpacks) and the clock goals.
+     - medium
+     - Fixed: ``M1_BASE_SHA256`` names release 1.3's recorded checksum whatever ``M1_BASE`` is.
+     - ``make m1-faults`` (checksum case) on the archive.
+   * - 77
+     - The ECO routes 32 nets beside the change again, with their pins unchanged, and leaves them out of the wire comparison. Three scan-enable nets, two register D nets and a ring crossing bit are among them. The work order asks that every other net keep its wires.
+     - medium
+     - Kept and stated: with those wires held the router could not reach the pins that the change joins (run metal-1). The nets are named in the connection list as ``reroute`` lines, and the README lists the deviation as open. Their timing is judged by the revision's sign-off run.
+     - signoff-23's timing and crossings checks.
+   * - 78
+     - The ECO script's stops had been shown failing only on the stand-in base, not on release 1.3's archive.
+     - medium
+     - Fixed: ``make m1-faults`` run on the archive.
+     - The run's log (see run signoff-23's record).
+   * - 79
+     - Releasing a used spare's tie net from dont_touch frees the tie pins of the unused spares on the same net (162 pins), which a later revision's repairs could then touch.
+     - low
+     - Kept: no step after the ECO repairs the revision. A second revision must start from its own archive and check them.
+     - None.
+   * - 80
+     - The record of run metal-1 and finding 69 gave the spare count of an earlier list (77 and 68 spares) where the list joins 78.
+     - low
+     - Fixed in both.
+     - None.
+   * - 81
+     - The revision's setup margin is +0.033 ns, and its route does not repeat, so a rerun can miss.
+     - low
+     - Kept: the revision's sign-off run judges its own routed database. If a rerun misses, the revision's final database is archived as release 1.3's was.
+     - signoff-23.

@@ -12,7 +12,7 @@ The logic was proved first. With the list applied to signoff-22's final database
      - Change
      - Result
    * - 1
-     - 68 spares, 200 changed nets
+     - 68 spares, 200 changed nets (the logic that the equivalence check proved above)
      - the scratch route kept about 30 violations for 45 iterations, all on Metal2 at pins that the change joins, against held wires of 29 other nets
    * - 2 and 3
      - those nets, then two more, rerouted beside the change (``reroute`` lines)
@@ -41,6 +41,6 @@ The logic was proved first. With the list applied to signoff-22's final database
    eco: every cell, filler cells included, equals the base's
    eco: extracted func mode: slow setup wns 0.033 ns, tns 0.00 ns, slow hold wns 0.136 ns, fast hold wns 0.043 ns
 
-The final list joins 77 spare cells: 13 ``and2``, 11 ``mux2``, 10 ``nand2`` with 14 ``inv``, 10 ``nand4``, 7 ``nor4``, 10 ``buf_8``, one ``nor3``, one ``or2`` and one diode, at a median of 48 um from the cells they serve and at most 244 um (Manhattan). The header compare of the ring node needs no spare: its four-input NOR takes the base's inverses of ``ring_in_data[10]`` and ``[9]`` and ``[8]`` itself.
+The final list joins 78 spare cells: 12 ``and2``, 11 ``mux2``, 10 ``nand2`` with 14 ``inv``, 10 ``nand4``, 7 ``nor4``, 11 ``buf_8``, one ``nor3``, one ``or2`` and one diode, at a median of 44 um from the cells they serve and at most 244 um (Manhattan). The header compare of the ring node needs no spare: its four-input NOR takes the base's inverses of ``ring_in_data[10]`` and ``[9]`` and ``[8]`` itself.
 
 The work order asks that the ECO leave every other net's wires as they are. It does not: 32 nets beside the change are routed again with their pins unchanged, because with their wires held the router could not reach the pins that the change joins. They are listed in the connection list, and the script compares every other wire with the base.

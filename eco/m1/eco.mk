@@ -7,7 +7,7 @@
 # M1_BASE_SHA256 holds the sha256 of its decompressed .odb in the form that sha256sum writes.
 M1_FLOW_DIR ?= $(M1_DIR)/flow
 M1_BASE ?= archive/release-1.3/9_final.odb.xz
-M1_BASE_SHA256 ?= $(if $(M1_BASE),$(basename $(M1_BASE)).sha256)
+M1_BASE_SHA256 ?= archive/release-1.3/9_final.odb.sha256
 M1_CHANGES ?= eco/m1/changes.txt
 M1_ECO_THREADS ?= 4
 M1_ECO_OPENROAD = openroad -no_init -exit -threads $(M1_ECO_THREADS)
