@@ -96,6 +96,16 @@ lassign [place_of {u_registers.write$_DFFE_PN0P_}] decode_x decode_y
 set upper8_zero [buffered $upper8_zero $decode_x $decode_y eco_upper8_zero]
 set upper4_zero [buffered $upper4_zero $decode_x $decode_y eco_upper4_zero]
 
+# Keep the base's address nets within the fanout limit of 8
+# The base's inverse of address bit 0 already drives eight loads, and bit 3 four, so the revision
+# makes its own inverse of bit 0 and drives bit 3's new loads through a buffer. The first list hung
+# three loads on the inverse and five on bit 3, and the sign-off command failed their fanout (run metal-1).
+set cell [take inv $decode_x $decode_y]
+connect $cell A $address0
+connect $cell Y [new_net eco_address0_n]
+set address0_n eco_address0_n
+set address3 [buffered $address3 $decode_x $decode_y eco_address3]
+
 # Node identifier 0x16
 # The header compare's four-input NOR reads ring_in_data[10], [9], [15] and the inverse of [8]. For
 # 0x16 it reads the inverses of [10] and [9], and [8] itself, all of which the base already has.
