@@ -61,7 +61,8 @@ $(M1_FLOW_DIR)/9_final.gds: $(M1_FLOW_DIR)/9_final.def
 # Show each stop of the script on a bad input
 # Each case runs in a folder of its own and must fail with its own message: a database one byte off
 # the archive, a connection list naming a missing cell, pin or net (made from the stand-in list), a
-# clock trunk wire lengthened after the splice, and a driverless net of about 900 um whose antenna
+# clock trunk wire lengthened after the splice of the revision's own list (the stand-in list, drawn on
+# release 1.2, leaves a router violation on release 1.3's archive), and a driverless net of about 900 um whose antenna
 # no jumper can mend.
 M1_ECO_FAULTS := $(M1_FLOW_DIR)/faults
 M1_ECO_FAULT_LIST := tests/cases/eco_m1_standin.txt
@@ -86,7 +87,7 @@ m1-faults: $(M1_BASE) $(M1_BASE_SHA256) $(M1_ECO_FAULT_LIST) $(M1_ECO_SCRIPTS) t
 	grep -q "^eco: line [0-9]*: cell .* has no pin DX$$" $(M1_ECO_FAULTS)/pin.log
 	grep -q "^eco: line [0-9]*: no net _00060_missing$$" $(M1_ECO_FAULTS)/net.log
 	@echo "m1 fault: a missing cell, pin and net each stopped the script before any change"
-	! $(M1_ECO_ENV) FLOW_DIR=$(M1_ECO_FAULTS)/wire M1_CHANGES=$(M1_ECO_FAULT_LIST) M1_FAULT_TCL=tests/cases/eco_m1_move_wire.tcl \
+	! $(M1_ECO_ENV) FLOW_DIR=$(M1_ECO_FAULTS)/wire M1_CHANGES=$(M1_CHANGES) M1_FAULT_TCL=tests/cases/eco_m1_move_wire.tcl \
 		$(M1_ECO_OPENROAD) eco/m1/eco.tcl > $(M1_ECO_FAULTS)/wire.log 2>&1
 	grep -q "^eco: wire changed on unchanged net " $(M1_ECO_FAULTS)/wire.log
 	grep -q "^fault: first segment of clock trunk net " $(M1_ECO_FAULTS)/wire.log
@@ -109,7 +110,7 @@ m1-changes: $(M1_BASE) eco/m1/make_changes.tcl
 		openroad -no_init -exit -threads 1 eco/m1/make_changes.tcl
 
 # Routed picture of the revision, with the nets that the ECO routed drawn over the block
-# The committed picture is drawn by this rule from the final database of run signoff-23.
+# The committed picture is drawn by this rule from the final database of run signoff-24.
 .PHONY: m1-routed-image
 m1-routed-image: $(M1_FLOW_DIR)/9_final.odb scripts/routed_image.tcl scripts/layout_image.py
 	IMAGE_DB=$< IMAGE_NETS=$(M1_FLOW_DIR)/eco_nets.txt IMAGE_SHAPES=$(M1_FLOW_DIR)/9_final.shapes \
