@@ -356,7 +356,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Once ``FAILS`` or ``DROPS`` saturates, only ``core_rst_n`` clears it, and that reset drops every block in flight and the configuration. Firmware again cannot tell a failed link from a healthy one.
      - medium
      - A write of any value clears ``FAILS`` or ``DROPS``. An event in the cycle of the clearing write is counted, so the register reads 1. The fix takes about 50 gates, so the groups by the register block must hold them.
-     - The patched bench's ``registers`` run (saturation of ``DROPS``, clearing writes, drops beside clearing writes) and the long run ``fails_long`` outside the sign-off bench (``FAILS`` held at 65,535). The connection list uses 78 spare cells, at a median of 44 um from the cells they serve (run metal-1).
+     - The patched bench's ``registers`` run (saturation of ``DROPS``, clearing writes, drops beside clearing writes) and the long run ``fails_long`` outside the sign-off bench (``FAILS`` held at 65,535). The connection list uses 80 spare cells, at a median of 44 um from the cells they serve (run metal-1).
    * - 70
      - 2% of the placed count (about 64 groups, 200 um apart) leaves about 1 mm2 of logic up to 145 um from a group, and its tie cells (about 350) were not counted.
      - medium
@@ -408,7 +408,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Kept: no step after the ECO repairs the revision. A second revision must start from its own archive and check them.
      - None.
    * - 80
-     - The record of run metal-1 and finding 69 gave the spare count of an earlier list (77 and 68 spares) where the list joins 78.
+     - The record of run metal-1 and finding 69 gave the spare count of an earlier list (77 and 68 spares) where the list of commit b0cead1 joins 78.
      - low
      - Fixed in both.
      - None.

@@ -41,6 +41,6 @@ The logic was proved first. With the list applied to signoff-22's final database
    eco: every cell, filler cells included, equals the base's
    eco: extracted func mode: slow setup wns 0.033 ns, tns 0.00 ns, slow hold wns 0.136 ns, fast hold wns 0.043 ns
 
-The final list joins 78 spare cells: 12 ``and2``, 11 ``mux2``, 10 ``nand2`` with 14 ``inv``, 10 ``nand4``, 7 ``nor4``, 11 ``buf_8``, one ``nor3``, one ``or2`` and one diode, at a median of 44 um from the cells they serve and at most 244 um (Manhattan). The header compare of the ring node needs no spare: its four-input NOR takes the base's inverses of ``ring_in_data[10]`` and ``[9]`` and ``[8]`` itself.
+The list of this run joined 78 spare cells. After signoff-23 failed fanout on two address nets, the list (commit f43e832) joins 80: 12 ``and2``, 11 ``mux2``, 10 ``nand2`` with 15 ``inv``, 10 ``nand4``, 7 ``nor4``, 12 ``buf_8``, one ``nor3``, one ``or2`` and one diode, at a median of 44 um from the cells they serve and at most 244 um (Manhattan), by 288 connections and 79 new nets. The header compare of the ring node needs no spare: its four-input NOR takes the base's inverses of ``ring_in_data[10]`` and ``[9]`` and ``[8]`` itself.
 
 The work order asks that the ECO leave every other net's wires as they are. It does not: 32 nets beside the change are routed again with their pins unchanged, because with their wires held the router could not reach the pins that the change joins. They are listed in the connection list, and the script compares every other wire with the base.
