@@ -396,12 +396,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - The ECO routes 32 nets beside the change again, with their pins unchanged, and leaves them out of the wire comparison. Three scan-enable nets, two register D nets and a ring crossing bit are among them. The work order asks that every other net keep its wires.
      - medium
      - Kept and stated: with those wires held the router could not reach the pins that the change joins (run metal-1). The nets are named in the connection list as ``reroute`` lines, and the README lists the deviation as open. Their timing is judged by the revision's sign-off run.
-     - signoff-24's timing and crossings checks.
+     - signoff-25's timing and crossings checks passed on the revision.
    * - 78
      - The ECO script's stops had been shown failing only on the stand-in base, not on release 1.3's archive.
      - medium
      - Fixed: ``make m1-faults`` run on the archive.
-     - The run's log (see run signoff-24's record).
+     - The run's log on the archive; signoff-24, which would have recorded it, was cut off with its logs (see its record).
    * - 79
      - Releasing a used spare's tie net from dont_touch frees the tie pins of the unused spares on the same net (162 pins), which a later revision's repairs could then touch.
      - low
@@ -416,4 +416,9 @@ The plan was reviewed before design work by readers who had only the requirement
      - The revision's setup margin is +0.033 ns, and its route does not repeat, so a rerun can miss.
      - low
      - Kept: the revision's sign-off run judges its own routed database. If a rerun misses, the revision's final database is archived as release 1.3's was.
-     - signoff-24.
+     - signoff-25: setup +0.033 ns on the revision's own route.
+   * - 82
+     - The ECO keeps other nets' wires, clock leaves among them, but not their neighbours: a net that it routes may run beside an unchanged clock wire and delay it by coupling. In signoff-25 ``net13116`` runs beside ``u_ring_node``'s ``ring_clk`` leaf ``clock_leaf_groute_net_1`` (1.32 fF of coupling where the base has none), whose two sinks are ``ring_clk``'s latest and arrive 3.7 ps later at the slow corner.
+     - medium
+     - Open: the revision misses its goal ``clock_skew_over_base_ns`` (0.003719 against 0.0005). A fix keeps the ECO's wires off the neighbour tracks of clock nets in its scratch route, and is judged by the same goal.
+     - signoff-25's goals check (fails).

@@ -593,6 +593,33 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      -
      - 0 router violations
      - 77 spare cells rewired, 243 nets routed, every other wire and every cell as in the base
+   * - signoff-23
+     - b0cead1
+     - metal revision 1's part of make signoff; command FAIL on fanout, stopped in DRC
+     - +0.033
+     - 0.00
+     - +0.043
+     -
+     -
+     - two address nets over the fanout limit (11 and 9 loads), fixed at f43e832
+   * - signoff-24
+     - f43e832
+     - metal revision 1's part of make signoff; cut off by the machine's stop with no verdict
+     -
+     -
+     -
+     -
+     -
+     - every own step passed; 25 command checks had passed when it stopped; logs lost
+   * - signoff-25
+     - 8b78a41
+     - make signoff of one commit: release 1.3 SIGNOFF PASS (29 passed), --release PASS; release 1.4 SIGNOFF FAIL on one goal
+     - +0.033
+     - 0.00
+     - +0.043
+     - 0
+     - 0, LVS clean
+     - revision: 0 cells added, removed, resized or moved, frozen 9 of 9; ring_clk spread 3.7 ps over the base's (goal 0.5 ps)
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 
