@@ -401,7 +401,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The ECO script's stops had been shown failing only on the stand-in base, not on release 1.3's archive.
      - medium
      - Fixed: ``make m1-faults`` run on the archive.
-     - The run's log on the archive; signoff-24, which would have recorded it, was cut off with its logs (see its record).
+     - ``make m1-faults`` on the archive at commit 4debb22 (record of run metal-1): every stop seen on its bad input.
    * - 79
      - Releasing a used spare's tie net from dont_touch frees the tie pins of the unused spares on the same net (162 pins), which a later revision's repairs could then touch.
      - low

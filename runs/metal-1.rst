@@ -44,3 +44,18 @@ The logic was proved first. With the list applied to signoff-22's final database
 The list of this run joined 78 spare cells. After signoff-23 failed fanout on two address nets, the list (commit f43e832) joins 80: 12 ``and2``, 11 ``mux2``, 10 ``nand2`` with 15 ``inv``, 10 ``nand4``, 7 ``nor4``, 12 ``buf_8``, one ``nor3``, one ``or2`` and one diode, at a median of 44 um from the cells they serve and at most 244 um (Manhattan), by 288 connections and 79 new nets. The header compare of the ring node needs no spare: its four-input NOR takes the base's inverses of ``ring_in_data[10]`` and ``[9]`` and ``[8]`` itself.
 
 The work order asks that the ECO leave every other net's wires as they are. It does not: 32 nets beside the change are routed again with their pins unchanged, because with their wires held the router could not reach the pins that the change joins. They are listed in the connection list, and the script compares every other wire with the base.
+
+Stops and the long run, at commit 4debb22
+------------------------------------------
+
+``make m1-faults`` on release 1.3's archive printed:
+
+.. code-block:: text
+
+   m1 fault: a database one byte off the archive stopped on its checksum
+   m1 fault: a missing cell, pin and net each stopped the script before any change
+   m1 fault: a lengthened clock trunk wire stopped the comparison with the base
+   m1 fault: a driverless 900 um net stopped on its antenna violation
+   m1-faults: every stop was seen on its bad input
+
+``make bench-m1-long`` (the test ``fails_long`` on the patched copy, Verilator, 775 s) ended ``BENCH PASS`` at core cycle 46,734,968 after 65,541 blocks. Its register reads: ``BLOCKS`` (0x0004) read 0x0004, wrapped; ``FAILS`` (0x0005) read 0xFFFF, held at 65,535; the clearing write of ``FAILS`` returned 0x0000, and a later read 0x0001 after one more failed block.
