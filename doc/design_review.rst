@@ -115,7 +115,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 21
      - A ``core_rst_n`` pulse shorter than about 70 ns: the core performs a ring access that it had already performed a second time while the ring node captures the first response, and a read response's data flit can mix bits of two values.
      - medium
-     - The interface specification requires ``core_rst_n`` to be held low for at least 80 ns (two ``ring_clk`` cycles). The bench's core resets last 339 ns and 1,017 ns.
+     - The interface specification requires ``core_rst_n`` to be held low for at least two ``ring_clk`` cycles (80 ns at 25 MHz). The bench's core resets last 339 ns and 1,017 ns.
      - Not covered by a bench run. A simulation of the ring node and register file outside the bench showed the repeat up to 70 ns and none from 74 ns.
    * - 22
      - The clock-leaf step counts the tree builder's dummy loads (``clkload`` cells, whose outputs drive nothing) as tree loads, so a leaf net that carries one is treated as an upper net. Its far sink then gets an extra ``sg13g2_buf_8`` stage instead of a copy of the leaf buffer at the same depth: ``cm1`` ``A_CLK``, 330 um from its buffer, arrived 0.171 ns later than in signoff-4 (2.149 against 1.978 ns), 0.205 ns after the register mean, which takes that time from the ``cm1`` read path.

@@ -71,7 +71,7 @@ The block's fanout limit of 8 is met as the sign-off command counts it, with ant
      - 8 ns in shift mode
      - ``sg13g2_buf_4``, 10 fF
 
-Both resets are asynchronous and active low, and each is released inside the block through a two-stage synchronizer, so you can drive them from any domain. The block bounds each reset input to 8 ns from its pin. Hold ``core_rst_n`` low for at least 80 ns. The only other crossings are the register ring's request and acknowledge, which the block synchronizes itself. You need no constraint between the two clocks beyond treating them as asynchronous.
+Both resets are asynchronous and active low, and each is released inside the block through a two-stage synchronizer, so you can drive them from any domain. The block bounds each reset input to 8 ns from its pin. Hold ``core_rst_n`` low for at least two ``ring_clk`` cycles (80 ns at 25 MHz). The only other crossings are the register ring's request and acknowledge, which the block synchronizes itself. You need no constraint between the two clocks beyond treating them as asynchronous.
 
 The block is judged by the sign-off command in two modes. Release 1.2 (run signoff-17) and release 1.1 (run signoff-8) have the command's verdict SIGNOFF PASS; release 1.0 (run signoff-6) is not signed off, since one lane path missed setup by 0.025 ns. The README's release section lists what stays open. In function mode ``test_mode`` and ``scan_en`` are low. In shift mode the tester holds ``test_mode`` and ``scan_en`` high, holds ``core_rst_n`` and ``ring_rst_n`` inactive (high), holds the ring inputs static and samples no function output, and clocks both ``core_clk`` and ``ring_clk`` at 25 MHz. ``test_mode`` bypasses the reset synchronizers and opens every clock gate. The SDC of each mode is in the hand-off.
 
@@ -80,7 +80,7 @@ Register ring and carriers
 
 The ring ports carry a header flag (``ring_in_first``, ``ring_out_first``) next to valid, ready and data. The nodes on either side of the block must drive and accept it, high with every header flit, because the block finds packets only by the flag. After a ring reset it drops flits up to the next header. What leaves of a packet that a reset or a new header abandons is given in the interface specification.
 
-In repetition modes the copies of a bit are summed and the sum saturates at 31. You can keep strong copies from saturating by lowering ``car_snr`` for the frame, since it scales every LLR of a carrier alike.
+Set ``car_snr`` for each carrier so that its LLRs are natural log-likelihood ratios, as given in the interface specification (LLR of one axis). Do not raise it to fill the six bits, because a larger scale costs decoding gain. In repetition modes the copies of a bit are summed and the sum saturates at 31. You can keep strong copies from saturating by lowering ``car_snr`` for the frame, since it scales every LLR of a carrier alike.
 
 Scan
 ----

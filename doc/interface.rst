@@ -32,7 +32,7 @@ All ports are synchronous to the clock named in the table. Resets are asynchrono
      - in
      - 1
      -
-     - register ring clock, 25 MHz, asynchronous to ``core_clk``
+     - register ring clock, 25 MHz or slower, asynchronous to ``core_clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -153,7 +153,11 @@ For an axis value ``y`` (``car_i`` or ``car_q``, -2048 to 2047) and the scale ``
 
 The shift truncates the magnitude, so the LLR is rounded toward zero. ``sign(0)`` is +1. Bit ``k`` of an axis is therefore 0 where ``Lk`` is positive, which is the binary-reflected Gray labelling of a PAM axis with levels at odd multiples of ``2^(11-n)`` for ``n`` bits on the axis. The same thresholds serve every loading, so a carrier of ``n`` bits on an axis uses ``L0`` to ``L(n-1)``.
 
+This is the simplified per-axis form of the max-log LLR. ``Lk`` equals the max-log value at the same scale wherever ``y`` lies within one level spacing (``2^(12-n)``) of a zero of ``Lk``, which covers the whole axis for the last bit, ``k = n-1``. Elsewhere it has the same sign and a smaller magnitude. For bit 0 of 16-QAM, for example, with ``y`` in units of half the level spacing, it gives ``y`` where max-log gives ``2y - 2`` for ``y`` above 2, which is 25% less at the outer level (3 against 4). The gap grows with the loading.
+
 The odd loadings (3, 5, 7, 9 and 11 bits) are carried as rectangular constellations with one more bit on I than on Q. The G.hn recommendation's cross constellations for odd loadings and its bit-to-carrier order were not available to check against, so they are not implemented. A different mapping changes only the thresholds and the order above, not the rest of the block.
+
+Set ``car_snr`` so that the LLRs are natural log-likelihood ratios, ``g = 2^(24-n) / sigma^2`` for ``n`` bits on the I axis and a noise variance ``sigma^2`` per axis in units of ``car_i``. With an odd loading the Q axis, which has one bit fewer, is then at half that scale. A larger scale costs decoding gain, because check messages stop at 7.
 
 Frames and blocks
 ~~~~~~~~~~~~~~~~~
@@ -172,7 +176,7 @@ The sum saturates only where the copies agree strongly, and then a later copy of
 Carrier flow
 ~~~~~~~~~~~~
 
-``car_ready`` is low while ``core_rst_n`` or its synchronized release is active, while the demapper's LLR buffer has no room, while the combining buffer holds a complete block that has not yet been handed to the decoder, and in the cycle in which a ring access uses the bit-allocation table. Otherwise it is high. The loading of a carrier is read from the table in the cycle in which the carrier is taken.
+``car_ready`` is low from the assertion of ``core_rst_n`` until the edge given under Resets, while the demapper's LLR buffer has no room, while the combining buffer holds a complete block that has not yet been handed to the decoder, and in the cycle in which a ring access uses the bit-allocation table. Otherwise it is high. The loading of a carrier is read from the table in the cycle in which the carrier is taken.
 
 Codes
 -----
@@ -327,6 +331,8 @@ The decoder stops after the first iteration that meets the stopping rule when ea
 
 In hardware, rows are processed in slices of ``P`` rows, and a slice may read a posterior word while the previous layer's update of it is still in the pipeline. A scoreboard holds such a read until the write-back has been issued, so the result is exactly that of the sequential schedule above.
 
+No error rate is specified. The output is that of the algorithm above.
+
 Decoded output
 --------------
 
@@ -345,6 +351,8 @@ The information bits of a block leave as ``K/32`` words (30 or 135), in the orde
      - iterations run, 1 to 15
 
 ``dec_status`` is 0 on every other word. The output never drops a word. While ``dec_ready`` is low, the output unit waits, and after the next block has been received and the decoder is idle, the carrier input stops.
+
+With ``dec_ready`` high, the last word of a block leaves at most ``B1 + B2`` ``core_clk`` cycles after the block's last carrier is taken. For a block of a given code and iteration limit, ``B = block cycles + (limit - 8) x cycles per iteration``, both from the code tables. ``B2`` is that of the block itself, and ``B1`` that of the block before it, or ``B2`` again for the first block after a reset.
 
 Register ring
 -------------
@@ -378,7 +386,7 @@ The ring carries packets of exactly three 16-bit flits: a header, an address and
 
 This node's identifier is 0x11 in release 1.3 and 0x16 in metal revision 1, where a request to 0x11 goes on unchanged like any packet for another node. A request with this node's identifier is performed, and the packet goes on as a response: the operation's bit 15 is set, the address is unchanged, and the data flit carries the register's value after the access (the read value, or for a write the value written as it reads back). Every other packet, responses included, goes on unchanged. Each flit leaves at least one ``ring_clk`` cycle after it was taken, and flits leave in the order taken.
 
-The data flit of a request to this node is held (``ring_in_ready`` low) until the access has been performed in the core domain.
+The data flit of a request to this node is held (``ring_in_ready`` low) until the access has been performed in the core domain. The hold is 6 ``ring_clk`` cycles of handshake and synchronizers plus the core domain's answer, which takes at most 5 ``core_clk`` cycles (7 for ``BAT``) and is rounded up to whole ``ring_clk`` cycles. With the next node taking every flit and the core domain out of reset, the node therefore takes the data flit 7 or 8 ``ring_clk`` cycles after the first edge at which it is offered, with ``core_clk`` at 118 MHz and ``ring_clk`` at 25 MHz or slower.
 
 The node finds packets by ``ring_in_first``, never by counting. After ``ring_rst_n`` it takes and discards every flit until one arrives with ``ring_in_first`` high. Flits that arrive with ``ring_in_first`` low after a complete packet are discarded in the same way. The node takes them with ``ring_in_ready`` high and nothing leaves for them.
 
@@ -451,7 +459,7 @@ Registers are 16 bits wide and live in the core domain. Bits not listed read 0 a
 
 In release 1.3 ``FAILS`` and ``DROPS`` wrap at 65,536 like ``BLOCKS``, and writes to them are ignored. In metal revision 1 they stop at 65,535, and a write of any value clears them. A failed or dropped block in the cycle of the clearing write is counted, so the register then reads 1. The response to the write carries the value after the access, that is 0, or 1 after such a block. ``BLOCKS`` wraps at 65,536 in both revisions.
 
-``CODE``, ``REPEAT`` and ``ITER`` are read once for each block, when its first LLR is written. A block keeps these values to the end of its output, whatever is written later. A register write that is performed before that cycle applies to the block, and one performed after it applies to the next block. A write that is in the ring's crossing at that moment applies to one of the two, and which one is free. To be sure, you write the configuration while no carrier is being offered. A block spans at least 84 carriers (1,008 LLRs at 12 bits a carrier), far more than the input path holds, so every block of a frame has had its first LLR written by the time the frame's last carrier is taken. A write performed after that carrier is taken, in the gap between frames, therefore applies from the next frame's first block, and the blocks of the earlier frame that are still in the block keep their own values.
+``CODE``, ``REPEAT`` and ``ITER`` are read once for each block, when its first LLR is written. A block keeps these values to the end of its output, whatever is written later. A register write that is performed before that cycle applies to the block, and one performed after it applies to the next block. A write that is in the ring's crossing at that moment applies to one of the two, and which one is free. To be sure, you write the configuration while no carrier is being offered. A block spans at least 84 carriers (1,008 LLRs at 12 bits a carrier), far more than the input path holds, so every complete block of a frame has had its first LLR written by the time the frame's last carrier is taken. A write performed after that carrier is taken, in the gap between frames, therefore applies from the next frame's first block, and the blocks of the earlier frame that are still in the block keep their own values.
 
 Requests that meet
 ------------------
@@ -507,7 +515,7 @@ Every memory and register serves one request at a time. Where two units share on
 Resets
 ------
 
-Each domain has its own reset. Assertion acts on the domain's flops at once, without a clock edge. Release passes through a two-stage synchronizer, which ``test_mode`` bypasses. Hold ``core_rst_n`` low for at least 80 ns (two ``ring_clk`` cycles). After a shorter pulse the core domain can perform a ring access a second time while the ring node captures the response of the first, and the data flit of a read response can then mix the bits of two values.
+Each domain has its own reset. Assertion acts on the domain's flops at once, without a clock edge. Release passes through a two-stage synchronizer, which ``test_mode`` bypasses. Hold ``core_rst_n`` low for at least two ``ring_clk`` cycles (80 ns at 25 MHz). After a shorter pulse the core domain can perform a ring access a second time while the ring node captures the response of the first, and the data flit of a read response can then mix the bits of two values.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +524,7 @@ Each domain has its own reset. Assertion acts on the domain's flops at once, wit
      - ``core_rst_n`` alone
      - ``ring_rst_n`` alone
    * - ``car_ready``
-     - Low at once, and low until the core domain has left reset. It may be high from the second rising edge of ``core_clk`` after ``core_rst_n`` rises.
+     - Low at once. It goes high at the third rising edge of ``core_clk`` after ``core_rst_n`` rises (the fourth if the release comes too close to the first edge to be captured), so a carrier is taken at the fourth edge at the earliest.
      - Unchanged.
    * - ``dec_valid``, ``dec_data``, ``dec_last``, ``dec_status``
      - Low at once, even if a word was offered and not taken. A block whose words were leaving is cut short without ``dec_last``.

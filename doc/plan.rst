@@ -1,7 +1,7 @@
 Almandine-RXFEC plan
 ====================
 
-Almandine-RXFEC is the receive FEC path of the G.hn powerline modem. It takes equalized carriers from the FFT block, demaps them into 6-bit max-log LLRs, sums repeated copies in the robust modes, and decodes the quasi-cyclic LDPC codes with a layered min-sum schedule. Decoded information bits leave on a 32-bit stream. You configure it over a daisy-chained register ring on its own clock.
+Almandine-RXFEC is the receive FEC path of the G.hn powerline modem. It takes equalized carriers from the FFT block, demaps them into 6-bit LLRs by the simplified per-axis form of max-log, sums repeated copies in the robust modes, and decodes the quasi-cyclic LDPC codes with a layered min-sum schedule. Decoded information bits leave on a 32-bit stream. You configure it over a daisy-chained register ring on its own clock.
 
 The block is one flat level, ``rxfec``, on IHP SG13G2, with ten kit SRAMs and about 31,000 placed cells. It closes at 118 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and holds at the fast corner. What you see at the ports and registers is specified in the interface specification. This page is the implementation plan: units, memories, pipeline, sizes, floorplan, clocking and power, with the derivations behind the main numbers.
 
@@ -42,7 +42,7 @@ Data flow
      - Function
      - Module
    * - Demapper
-     - reads the bit loading, scales by the SNR, forms the max-log LLR of each Gray-coded bit, saturates to six bits
+     - reads the bit loading, scales by the SNR, forms the simplified per-axis max-log LLR of each Gray-coded bit, saturates to six bits
      - ``rxfec_demapper``
    * - LLR writer and combiner
      - writes LLRs into the combining buffer, sums copies in repetition modes
@@ -166,7 +166,7 @@ A block ends when one full iteration reads every check satisfied and no hard dec
 Throughput
 ~~~~~~~~~~
 
-At rate 1/2, 4320 bits and eight iterations the decoder needs ``8 x (E x 18 + idle)`` cycles, where E is the number of nonzero circulants, plus the handoff of 24 x 18 = 432 words and the pipeline tail. The requirement of 35 Mb/s at 118 MHz allows at most 4320 x 118 / 35 = 14,565 cycles per block. The code tables give E, the idle cycles and the model's estimate for every code. The bench's workload run measures the figure ``block_cycles``, the steady-state cycles between block completions with early stopping disabled, and the sign-off goal ``decoded_mbps`` is computed from it.
+At rate 1/2, 4320 bits and eight iterations the decoder needs ``8 x (E x 18 + idle)`` cycles, where E is the number of nonzero circulants, plus the turnaround to the next block, in which the handoff copies the next block's 432 words no faster than the output unit reads the 216 information words of the decoded one. The requirement of 35 Mb/s at 118 MHz allows at most 4320 x 118 / 35 = 14,565 cycles per block. The code tables give E, the idle cycles and the block cycles of every code from the model's cycle model. The bench's workload run measures the figure ``block_cycles``, the steady-state cycles between block completions with early stopping disabled, and the sign-off goal ``decoded_mbps`` is computed from it.
 
 Size
 ----

@@ -28,8 +28,9 @@ BAT_WORDS = 512
 # Cycle model of the block flow, in core_clk cycles
 START_TO_FIRST_READ = 6
 DONE_AFTER_LAST_WRITE = 1
-IDLE_AFTER_DONE = 1
-HANDOFF_LATENCY = 4
+OUTPUT_FIRST_READ = 2
+OUTPUT_FILL = 3
+HANDOFF_LATENCY = 5
 STOP_DECISION_DELAY = 1
 
 
@@ -372,17 +373,31 @@ def schedule_cycles(code_id, iterations, early_stop=False, delay=code_tables.WRI
     starts = [row[0] for row in trace.layer_start] + [trace.end_of_reads]
     per_iteration = [starts[i + 1] - starts[i] for i in range(iterations)]
     last_write = trace.last_write[-1]
-    decode = START_TO_FIRST_READ + last_write + 1 + DONE_AFTER_LAST_WRITE
+    decode = START_TO_FIRST_READ + last_write + DONE_AFTER_LAST_WRITE
     return ScheduleCycles(code_id, iterations, trace.idle, per_iteration, trace.end_of_reads, last_write, decode)
 
 
-def handoff_cycles(code_id):
+def turnaround_cycles(code_id):
+    """Cycles from done to the next start, with the next block waiting and dec_ready high."""
     code = code_by_id(code_id)
-    return IDLE_AFTER_DONE + code_tables.COLUMNS * code.words + HANDOFF_LATENCY
+
+    # Read the information words a column at a time, emitting P rows after each column
+    column_cycles = code.words + OUTPUT_FILL + code.lanes
+    output_reads = []
+    for column in range(code.info_columns):
+        first = OUTPUT_FIRST_READ + column * column_cycles
+        output_reads.extend(range(first, first + code.words))
+
+    # Copy each word of the next block once the output unit has read it there, and the rest after its last read
+    read = 0
+    for word in range(code_tables.COLUMNS * code.words):
+        allowed = output_reads[min(word, len(output_reads) - 1)] + 1
+        read = max(read + 1, allowed)
+    return read + HANDOFF_LATENCY
 
 
 def block_cycles_estimate(code_id, iterations=8):
-    return schedule_cycles(code_id, iterations).decode_cycles + handoff_cycles(code_id)
+    return schedule_cycles(code_id, iterations).decode_cycles + turnaround_cycles(code_id)
 
 
 # LLR writer rate

@@ -1,6 +1,6 @@
 # Almandine-RXFEC
 
-Almandine-RXFEC is the receive FEC path of a G.hn powerline modem: a max-log demapper for BPSK to 4096-QAM carriers, a repetition combiner, and a layered min-sum LDPC decoder with 20 check-node lanes for the 960- and 4320-bit quasi-cyclic codes at rates 1/2, 2/3, 5/6, 16/18 and 20/21. Decoded bytes leave on a 32-bit valid/ready stream, and the block is configured over a register ring on its own clock. It is one flat level, `rxfec`, on IHP SG13G2 with ten kit SRAMs, built for 118 MHz at the slow corner. From release 1.3 it carries 130 groups of spare cells, so that a functional change can be made in the metal layers alone, and release 1.4 is the first such change.
+Almandine-RXFEC is the receive FEC path of a G.hn powerline modem: a demapper for BPSK to 4096-QAM carriers with simplified per-axis max-log LLRs, a repetition combiner, and a layered min-sum LDPC decoder with 20 check-node lanes for the 960- and 4320-bit quasi-cyclic codes at rates 1/2, 2/3, 5/6, 16/18 and 20/21. Decoded bytes leave on a 32-bit valid/ready stream, and the block is configured over a register ring on its own clock. It is one flat level, `rxfec`, on IHP SG13G2 with ten kit SRAMs, built for 118 MHz at the slow corner. From release 1.3 it carries 130 groups of spare cells, so that a functional change can be made in the metal layers alone, and release 1.4 is the first such change.
 
 ![Placed rxfec with its spare groups](runs/rxfec_placed.png)
 
