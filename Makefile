@@ -116,7 +116,7 @@ early: $(FLOW_DIR)/4_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_stitch.odb --out build/signoff-early
 
 # The subset that CI runs on every landing
-CI_STEPS := model-test check-cases function-checks function-checks-m1 check-archive check-archive-fault ci-place check-faults early
+CI_STEPS := model-test check-cases function-checks function-checks-m1 bench-m1-twice check-archive check-archive-fault ci-place check-faults early
 ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)

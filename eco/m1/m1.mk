@@ -11,7 +11,7 @@ M1_THREADS := 6
 m1_checksum = find $(1) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' -print0 | sort -z \
 	| xargs -0 sha256sum | sha256sum | cut -c1-64
 
-.PHONY: m1-tree model-test-m1 bench-m1 function-checks-m1 m1-synth bench-m1-long
+.PHONY: m1-tree model-test-m1 bench-m1 function-checks-m1 m1-synth bench-m1-long bench-m1-twice
 
 # Copy the frozen sources, apply the source patches and regenerate the cases with the patched model
 # The copy is rebuilt only when the checksum of the frozen sources, the patches and this file changes.
@@ -99,3 +99,35 @@ bench-m1-long: m1-tree
 	echo "bench-m1-long: exit status $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -qx 'BENCH PASS' $(M1_LONG_DIR)/fails_long.log \
 		&& ! grep -q 'BENCH FAIL' $(M1_LONG_DIR)/fails_long.log
+
+# Run the rounds of clearing writes met by a ring reset on the patched RTL, which must pass, and on a ring node
+# whose packet state survives the reset, which performs such a write twice and must fail the counter check
+M1_TWICE_DIR := $(M1_DIR)/twice
+
+bench-m1-twice: m1-tree
+	@set -e; \
+	rm -rf $(M1_TWICE_DIR); \
+	mkdir -p $(M1_TWICE_DIR)/rtl; \
+	cp $(M1_DIR)/rtl/rxfec_ring_node.sv $(M1_TWICE_DIR)/rtl/; \
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(M1_TWICE_DIR) < tests/cases/bench_m1_twice.patch; \
+	for node in good twice; do \
+		if [ $$node = twice ]; then ring_node=$(M1_TWICE_DIR)/rtl/rxfec_ring_node.sv; \
+		else ring_node=$(M1_DIR)/rtl/rxfec_ring_node.sv; fi; \
+		echo "bench-m1-twice: building the bench with the $$node ring node"; \
+		verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+			-Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -j $(M1_THREADS) --x-initial unique --x-assign unique \
+			--Mdir $(M1_TWICE_DIR)/$$node --top-module rxfec_tb -o bench \
+			$(M1_SRAM_MODELS) tests/sg13g2_slgcp_1.v $(filter-out %/rxfec_ring_node.sv,$(M1_RTL)) $$ring_node \
+			$(M1_DIR)/tb/rxfec_tb.sv > $(M1_TWICE_DIR)/$$node.build.log 2>&1 \
+			|| { tail -n 20 $(M1_TWICE_DIR)/$$node.build.log; exit 1; }; \
+		status=0; \
+		$(M1_TWICE_DIR)/$$node/bench +verilator+seed+1 +test=ring_reset_clears +period_ns=8.474 +max_errors=1000 \
+			> $(M1_TWICE_DIR)/$$node.log 2>&1 || status=$$?; \
+		grep -E 'counter check|fit neither|^BENCH (PASS|FAIL [0-9]+ errors)' $(M1_TWICE_DIR)/$$node.log | cut -c1-160; \
+		echo "bench-m1-twice: $$node ring node, exit status $$status"; \
+	done; \
+	grep -qx 'BENCH PASS' $(M1_TWICE_DIR)/good.log && ! grep -q 'BENCH FAIL' $(M1_TWICE_DIR)/good.log \
+		|| { echo "bench-m1-twice: FAIL, the rounds failed on the patched RTL"; exit 1; }; \
+	grep -q 'reads fit neither one clear' $(M1_TWICE_DIR)/twice.log && grep -q '^counter check' $(M1_TWICE_DIR)/twice.log \
+		|| { echo "bench-m1-twice: FAIL, the counter check missed the write performed twice"; exit 1; }; \
+	echo "bench-m1-twice: the counter check passed on the patched RTL and failed on the node that performs a write twice"

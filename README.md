@@ -55,7 +55,7 @@ Release 1.4 is not signed off. Run signoff-25, `make signoff` in a clean clone o
 - The tree stage's move of clock buffers across SRAM rows judges a buffer by a point that can lie inside an SRAM (review finding 74). It did no harm in signoff-22.
 - The command's own `clock_skew_ns` (0.605 ns in signoff-22 and signoff-25) is `ring_clk`'s spread of sink arrivals at the slow corner, read from the command's timing table in signoff-25. It has no limit in the specification, whose skew limit is `core_clk`'s over every sink (0.415 ns by the clock script).
 - Release 1.4 misses its goal of a clock skew no worse than the base's by 3.7 ps (run signoff-25): the ECO routes a net beside an unchanged `ring_clk` leaf in the ring node. The ECO does not keep its wires off clock nets' neighbour tracks (review finding 82).
-- Items that no bench run reaches stand in `signoff/pending`: the base's counter wrap, a ring reset met twice, and a failed block in the cycle of a clearing write of `FAILS`.
+- Items that no bench run reaches stand in `signoff/pending`: the base's counter wrap, a ring reset that meets an access whose second performance would leave the same values (every access in release 1.3, and every access but a clearing write of `FAILS` or `DROPS` in metal revision 1), and a failed block in the cycle of a clearing write of `FAILS`.
 
 ## Earlier releases
 
@@ -80,7 +80,7 @@ The RTL was frozen at commit f6b8ef6. The outline that 52% utilization gave for 
 
 You need the tools of this machine: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in `$FLOW_HOME`, and the sign-off command `signoff`. The `signoff` command is the project's sign-off, and the project never wraps or copies its checks. Only its verdict SIGNOFF PASS is signed off.
 
-The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It runs the model's self-test, checks that the committed bench cases are current, runs the bench with coverage and mutants under `signoff` on the base and on metal revision 1's patched copy, reads release 1.3's archive back against its checksum and shows that check failing on a changed copy, builds the flow through scan stitching with its floorplan and constraint checks and their fault demonstrations, and runs `signoff --early` on the stitched database.
+The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It runs the model's self-test, checks that the committed bench cases are current, runs the bench with coverage and mutants under `signoff` on the base and on metal revision 1's patched copy, shows the patched bench's check of clearing writes met by a ring reset failing on a ring node that performs such a write twice, reads release 1.3's archive back against its checksum and shows that check failing on a changed copy, builds the flow through scan stitching with its floorplan and constraint checks and their fault demonstrations, and runs `signoff --early` on the stitched database.
 
 | Target | What it does |
 |---|---|
@@ -95,6 +95,7 @@ The test command is `make ci` (CI runs it as `bash .ci/run`, step by step). It r
 | `make archive`, `make check-archive` | archive a release run's final database with its checksum and manifest, and read it back |
 | `make m1-tree bench-m1 function-checks-m1` | metal revision 1's patched copy in `build/m1`, its bench, coverage and mutants |
 | `make bench-m1-long` | the long run that holds `FAILS` at 65,535 and wraps `BLOCKS` (about 47M core cycles, 9 minutes), outside the sign-off bench |
+| `make bench-m1-twice` | the patched bench's 40 clearing writes met by a ring reset, on the patched RTL (must pass) and on a ring node that performs such a write twice (must fail the counter check) |
 | `make m1-changes m1-eco m1-gds` | the revision's connection list from the archive, the ECO on the archive, and its GDS |
 | `scripts/full_signoff.sh [base] [m1]` | one or both parts of `make signoff`: release 1.3's build and checks, and metal revision 1 on the archive |
 
