@@ -59,3 +59,26 @@ Stops and the long run, at commit 4debb22
    m1-faults: every stop was seen on its bad input
 
 ``make bench-m1-long`` (the test ``fails_long`` on the patched copy, Verilator, 775 s) ended ``BENCH PASS`` at core cycle 46,734,968 after 65,541 blocks. Its register reads: ``BLOCKS`` (0x0004) read 0x0004, wrapped; ``FAILS`` (0x0005) read 0xFFFF, held at 65,535; the clearing write of ``FAILS`` returned 0x0000, and a later read 0x0001 after one more failed block.
+
+Clearing writes met by a ring reset, at commit 7db1bf6
+-------------------------------------------------------
+
+The patched bench's ``ring_reset`` case ends with 40 clearing writes of ``DROPS`` and ``FAILS``, each met by a ring reset, and judges every counter read against the carriers and blocks that the bench saw taken and leave. CI's run in a clean clone of commit 7db1bf6 (``make function-checks-m1``) passed every run of the patched bench, and its ``ring_reset`` run printed:
+
+.. code-block:: text
+
+   counter check: 42 clearing writes, 29 met by a ring reset (26 performed, 2 not performed, 1 either), 120 reads, 5526 drops and 25 failed blocks counted
+
+The two writes met by the reset and not performed are those whose reset came before the next ``ring_clk`` edge after the data flit was offered, and the one whose reads fit either outcome is a write of ``FAILS`` with no failed block counted between the clear before it and its own. The data flits of the other 11 writes of the rounds were taken before the reset, so those writes were performed before it, and the first two writes clear the counters with no reset. The same run gave 99.6% of lines and 99.2% of branches, and 28 of 30 and 17 of 20 mutants caught. The survivors are 27, 29, 95, 104 and 109 of this draw, all outside the ring node and register file. The bench runs took 8.2 s together.
+
+``make bench-m1-twice`` in the same clone ran the rounds alone (case ``ring_reset_clears``) on the patched RTL and on a ring node whose packet state survives a ring reset, so that a write whose data flit is held through the reset is performed again after it:
+
+.. code-block:: text
+
+   counter check: 42 clearing writes, 29 met by a ring reset (25 performed, 3 not performed, 1 either), 120 reads, 5848 drops and 25 failed blocks counted
+   bench-m1-twice: good ring node, exit status 0
+   ring op 69: DROPS reads fit neither one clear in the write's window nor the clear before it
+   counter check: 42 clearing writes, 28 met by a ring reset (17 performed, 2 not performed, 1 either), 120 reads, 5848 drops and 25 failed blocks counted
+   bench-m1-twice: the counter check passed on the patched RTL and failed on the node that performs a write twice
+
+On that node 8 rounds fail the counter check. In 7 of them every read is one or two drops below the fewest that one clear allows. The eighth is a write that the reset met before its data flit was seen, whose reads fit neither clear because the write before it had been performed twice. The second performance also sends a response that no packet expects, which the bench reports 9 times. The bench's bounds were also tried narrower in scratch copies: with the clear's limit at the reset's assertion and the settling time of a read at 3 cycles, both cases still passed, so the limits the bench uses leave a margin. A write performed a second time within five core cycles of the reset cannot be told from one performance, and the rule for the other accesses stays in ``signoff/pending``.

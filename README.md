@@ -36,7 +36,7 @@ The picture shows the final database of release 1.4, with the nets that the ECO 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Functional change | node 0x16, `ID` 0x52F1, `FAILS` and `DROPS` stop at 65,535 and clear on a write | the patched bench passes (12 runs), and the long run `fails_long` (`make bench-m1-long`, outside the sign-off bench, run metal-1) holds `FAILS` at 65,535 and wraps `BLOCKS` (at commit 4debb22); equivalence proves the revised netlist against the patched RTL's synthesis | [signoff-25](runs/signoff-25.rst) |
+| Functional change | node 0x16, `ID` 0x52F1, `FAILS` and `DROPS` stop at 65,535 and clear on a write | the patched bench passes (12 runs, with 40 clearing writes met by a ring reset in `ring_reset`, at commit 7db1bf6, run metal-1), and the long run `fails_long` (`make bench-m1-long`, outside the sign-off bench, run metal-1) holds `FAILS` at 65,535 and wraps `BLOCKS` (at commit 4debb22); equivalence proves the revised netlist against the patched RTL's synthesis | [signoff-25](runs/signoff-25.rst) |
 | Metal-only change | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins and outline as the archive | 0, 0, 0, 0; `[frozen]` passes against the archive | [signoff-25](runs/signoff-25.rst) |
 | Other nets' wires | as in the base | 32 nets beside the change routed again with their pins unchanged (open); every other wire and every cell equal the base's | [metal-1](runs/metal-1.rst) |
 | Setup, hold | met, slow and fast corners | +0.033 ns setup at the slow corner, +0.043 ns hold at the fast corner | [signoff-25](runs/signoff-25.rst) |
