@@ -49,6 +49,35 @@ dict for {name list} $patches { incr patch_count [llength $list] }
 if {$held_patches != $patch_count} { error "eco scratch: $patch_count patches in the DEF, $held_patches held" }
 progress "$held nets held as special wiring with $held_patches patches"
 
+# Keep the changed nets off the tracks beside clock wires
+# A changed net beside an unchanged clock wire couples onto it and delays its sinks (review finding 82), so
+# each clock wire on Metal3 to Metal5 gets an obstruction one track to either side while the changed nets
+# are routed. Metal2 is left open, because obstructions there cut the access to pins beside flop clock
+# pins. The obstructions go before the DEF is written.
+set obstructions {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $changed $net]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            set level [$layer getRoutingLevel]
+            if {$level < 3 || $level > 5} continue
+            set pitch [$layer getPitch]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set y0 [expr {$y0 - $pitch}]
+                set y1 [expr {$y1 + $pitch}]
+            } else {
+                set x0 [expr {$x0 - $pitch}]
+                set x1 [expr {$x1 + $pitch}]
+            }
+            lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+    }
+}
+progress "[llength $obstructions] obstructions beside clock wires"
+
 # Route the changed nets
 # Only the changed nets are regular nets, so the global route guides them alone. Antennas that the
 # global route shows are repaired by jumpers to a higher layer only, since the revision adds no cell.
@@ -88,5 +117,6 @@ dict for {net flag} $changed {
 }
 if {[llength $open]} { error "eco scratch: changed nets left without wire: [join $open { }]" }
 
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 write_def $routed_def
 progress "wrote $routed_def"
