@@ -420,5 +420,5 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 82
      - The ECO keeps other nets' wires, clock leaves among them, but not their neighbours: a net that it routes may run beside an unchanged clock wire and delay it by coupling. In signoff-25 ``net13116`` runs beside ``u_ring_node``'s ``ring_clk`` leaf ``clock_leaf_groute_net_1`` (1.32 fF of coupling where the base has none), whose two sinks are ``ring_clk``'s latest and arrive 3.7 ps later at the slow corner.
      - medium
-     - Open: the revision misses its goal ``clock_skew_over_base_ns`` (0.003719 against 0.0005). A fix keeps the ECO's wires off the neighbour tracks of clock nets in its scratch route, and is judged by the same goal.
-     - signoff-25's goals check (fails).
+     - Partly fixed: the scratch route closes the tracks beside clock wires on Metal3 to Metal5 to the changed nets (Metal2 stays open, because obstructions there left shorts that the router did not clear). The leaf's coupling is back to the base's, and the skew over the base fell from 3.7 ps to 0.9 ps. The goal (0.5 ps) is still missed: 44 wire pieces of the nets that the ECO routes lie within 0.6 um of the Metal4 spine of the leaf's parent net, most of them crossing it on Metal3, against 17 pieces of the same nets in the base. Open until the spare choice keeps new gates on the side of the spine where their loads are.
+     - signoff-25's and signoff-26's goals check (both fail, 0.003719 and 0.000912 against 0.0005).

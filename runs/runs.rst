@@ -620,6 +620,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - 0, LVS clean
      - revision: 0 cells added, removed, resized or moved, frozen 9 of 9; ring_clk spread 3.7 ps over the base's (goal 0.5 ps)
+   * - signoff-26
+     - be46bf0
+     - metal revision 1's part of make signoff: SIGNOFF FAIL on one goal, every own step passed
+     - +0.033
+     - 0.00
+     - +0.043
+     - 0
+     - 0, LVS clean
+     - scratch route kept off the tracks beside clock wires; ring_clk spread 0.9 ps over the base's (goal 0.5 ps)
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

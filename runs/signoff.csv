@@ -16,8 +16,8 @@ rxfec,timed_endpoints,38692
 rxfec,wire_length_um,3.99255e+06
 rxfec_m1,bench_block_cycles,11079
 rxfec_m1,cell_area_um2,1.03014e+06
-rxfec_m1,clock_latency_over_base_ns,-0.000860203
-rxfec_m1,clock_skew_over_base_ns,0.003719
+rxfec_m1,clock_latency_over_base_ns,-0.000872968
+rxfec_m1,clock_skew_over_base_ns,0.000912
 rxfec_m1,clock_slew_over_base_ps,0.001
 rxfec_m1,core_area_um2,4.29038e+06
 rxfec_m1,decoded_mbps,46.0145
@@ -27,8 +27,8 @@ rxfec_m1,exceptions,11
 rxfec_m1,hold_slack_ns,0.043332
 rxfec_m1,max_delays_ns,8
 rxfec_m1,period_ns,8.474
-rxfec_m1,power_mw,99.4197
-rxfec_m1,setup_slack_ns,0.033082
+rxfec_m1,power_mw,99.4173
+rxfec_m1,setup_slack_ns,0.033081
 rxfec_m1,synth_cells,42097
 rxfec_m1,timed_endpoints,38692
-rxfec_m1,wire_length_um,4.00244e+06
+rxfec_m1,wire_length_um,4.0025e+06

@@ -52,8 +52,8 @@ progress "$held nets held as special wiring with $held_patches patches"
 # Keep the changed nets off the tracks beside clock wires
 # A changed net beside an unchanged clock wire couples onto it and delays its sinks (review finding 82), so
 # each clock wire on Metal3 to Metal5 gets an obstruction one track to either side while the changed nets
-# are routed. Metal2 is left open, because obstructions there cut the access to pins beside flop clock
-# pins. The obstructions go before the DEF is written.
+# are routed. Metal2 is left open, because obstructions there left shorts that the router did not clear.
+# The obstructions go before the DEF is written.
 set obstructions {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [dict exists $changed $net]} continue
