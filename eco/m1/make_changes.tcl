@@ -43,19 +43,50 @@ foreach cell [$block getInsts] {
     dict lappend free $kind [list [$cell getName] {*}[place_of [$cell getName]]]
 }
 
+# ring_clk's leaf spine over the register block
+# Leaf net clknet_4_13__leaf_ring_clk reaches the register block after about 2.4 mm of wire from its
+# driver, by way of the core's west edge, and ends in a Metal4 wire at x = 706.08 um, from y = 1112.9
+# to 1382.7 um, which feeds clock_leaf_groute_buf_1 at its south end. A wire that crosses that end,
+# or the leaf buffer's output net, loads the whole length of the net, so it adds to the latest
+# ring_clk sink's delay. In run signoff-26 the leaf net's wires were crossed in 24 more places than
+# in the archive, nearly all at the spine, and the leaf buffer's output net in 5 more, and
+# ring_clk's spread grew 0.9 ps past the archive's. So each new gate is taken on the side of the
+# spine where the pins that it serves lie, and none is taken beside the leaf buffer.
+set spine_x 706.08
+set spine_band {1090 1400}
+set leaf_buffer clock_leaf_groute_buf_1
+set leaf_place [place_of $leaf_buffer]
+set leaf_keepout 25
+proc side_of {x y} {
+    lassign $::spine_band low high
+    if {$y < $low || $y > $high} { return "" }
+    return [expr {$x < $::spine_x ? "west" : "east"}]
+}
+
+# Spares that a gate at (x y) may take: on its side of the spine, and clear of the leaf buffer
+proc allowed {entry x y} {
+    lassign $entry name spare_x spare_y
+    lassign $::leaf_place leaf_x leaf_y
+    if {abs($spare_x - $leaf_x) + abs($spare_y - $leaf_y) < $::leaf_keepout} { return 0 }
+    set side [side_of $x $y]
+    set spare_side [side_of $spare_x $spare_y]
+    return [expr {$side eq "" || $spare_side eq "" || $side eq $spare_side}]
+}
+
 # Take the nearest free spare of a kind
 proc take {kind x y} {
     set best ""
     set best_distance 1e30
     foreach entry [dict get $::free $kind] {
         lassign $entry name spare_x spare_y
+        if {![allowed $entry $x $y]} continue
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
         if {$distance < $best_distance} {
             set best $entry
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "changes: no free spare $kind" }
+    if {$best eq ""} { error "changes: no free spare $kind for a cell at ($x $y)" }
     dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
     lappend ::lines [format "# %s for a cell at (%.0f %.0f), %.0f um away" [lindex $best 0] $x $y $best_distance]
     return [lindex $best 0]
@@ -65,6 +96,7 @@ proc distance_to {kind x y} {
     set best 1e30
     foreach entry [dict get $::free $kind] {
         lassign $entry name spare_x spare_y
+        if {![allowed $entry $x $y]} continue
         set best [expr {min($best, abs($spare_x - $x) + abs($spare_y - $y))}]
     }
     return $best
@@ -115,16 +147,18 @@ connect _64210_ B [pin_net _50920_ Y]
 connect _64210_ D [pin_net _50925_ A]
 
 # ID 0x52F1
-# Bit 0 of the read-back register also rises for address 0 in the respond state.
+# Bit 0 of the read-back register also rises for address 0 in the respond state. The decode stands
+# by the address and state registers, west of the spine, and only its result crosses to the
+# register's OR, east of it.
 lappend lines "# ID 0x52F1"
 lassign [place_of {u_registers.access_read_data\[0\]$_DFFE_PP_}] x y
-set cell [take nand4 $x $y]
+set cell [take nand4 $decode_x $decode_y]
 connect $cell A $upper8_zero
 connect $cell B $upper4_zero
 connect $cell C $respond
 connect $cell D $address0_n
 connect $cell Y [new_net eco_id_read_n]
-set cell [take nor4 $x $y]
+set cell [take nor4 $decode_x $decode_y]
 connect $cell A eco_id_read_n
 connect $cell B $address3
 connect $cell C $address2
@@ -132,6 +166,7 @@ connect $cell D $address1
 connect $cell Y [new_net eco_id_read]
 set old [pin_net {u_registers.access_read_data\[0\]$_DFFE_PP_} D]
 set cell [take or2 $x $y]
+set id_or $cell
 connect $cell A $old
 connect $cell B eco_id_read
 connect $cell X [new_net eco_id_read_data0]
@@ -181,9 +216,10 @@ proc counter {name event event_gate event_loads clear_inputs} {
     # setup by 0.090 ns with the mux (run metal-1).
     # The NOR stands by the chain's first cell and drives the chain through a spare buf_8, since the
     # one-strength NOR alone gave the chain's start a slew of 0.72 ns.
+    # Either gate stands by the chain's first cell, so that only the full count crosses to it.
     lassign $event_gate gate_kind gate_cell
+    lassign [place_of [lindex $event_loads 0 0]] chain_x chain_y
     if {$gate_kind eq "nor2"} {
-        lassign [place_of [lindex $event_loads 0 0]] chain_x chain_y
         set cell [take nor3 $chain_x $chain_y]
         connect $cell A [pin_net $gate_cell A]
         connect $cell B [pin_net $gate_cell B]
@@ -191,7 +227,7 @@ proc counter {name event event_gate event_loads clear_inputs} {
         connect $cell Y [new_net eco_${name}_count_gate]
         buffered eco_${name}_count_gate $chain_x $chain_y eco_${name}_count
     } else {
-        set cell [take mux2 $x $y]
+        set cell [take mux2 $chain_x $chain_y]
         connect $cell A0 $event
         connect $cell S eco_${name}_full
         connect $cell X [new_net eco_${name}_count]
@@ -202,13 +238,16 @@ proc counter {name event event_gate event_loads clear_inputs} {
     }
 
     # Clear nets
+    # The nets are driven from west of the spine. clear_sides notes the sides that each reaches.
     set clears {}
+    set clear_sides {}
     foreach copy {0 1} {
         set cell [take nor4 $::decode_x $::decode_y]
         foreach pin {A B C D} net $clear_inputs { connect $cell $pin $net }
         connect $cell Y [new_net eco_${name}_clear${copy}_gate]
         buffered eco_${name}_clear${copy}_gate $x $y eco_${name}_clear$copy
         dict set clears eco_${name}_clear$copy 0
+        dict set clear_sides eco_${name}_clear$copy {}
     }
     set inverses {}
 
@@ -223,19 +262,33 @@ proc counter {name event event_gate event_loads clear_inputs} {
     connect $cell X [new_net eco_${name}_next0]
     connect $flop D eco_${name}_next0
     dict incr clears eco_${name}_clear0
+    dict lappend clear_sides eco_${name}_clear0 [side_of $flop_x $flop_y]
 
     # Bits 1 to 15 are cleared, by the nearest and2, mux2 (A1 tied low) or nand2 with an inverter
+    # A flop across the spine from the decode takes a mux2 on a clear net that already reaches its
+    # side, so that no inverse net crosses the spine as well.
+    set decode_side [side_of $::decode_x $::decode_y]
     for {set bit 1} {$bit < 16} {incr bit} {
         set flop [lindex $flops $bit]
         lassign [place_of $flop] flop_x flop_y
+        set flop_side [side_of $flop_x $flop_y]
         set old [pin_net $flop D]
         set next [new_net eco_${name}_next$bit]
-        set options [list [list [distance_to and2 $flop_x $flop_y] and2] [list [distance_to mux2 $flop_x $flop_y] mux2] \
-            [list [expr {[distance_to nand2 $flop_x $flop_y] + 80}] nand2]]
-        set kind [lindex [lsort -real -index 0 $options] 0 1]
-        if {$kind eq "mux2"} {
-            set clear [lindex [lsort -integer -stride 2 -index 1 $clears] 0]
-            if {[dict get $clears $clear] >= 8} { set kind and2 }
+        if {$flop_side ne "" && $flop_side ne $decode_side} {
+            set kind mux2
+            set clear ""
+            dict for {net sides} $clear_sides {
+                if {$clear eq "" && $flop_side in $sides && [dict get $clears $net] < 8} { set clear $net }
+            }
+            if {$clear eq ""} { set clear [lindex [lsort -integer -stride 2 -index 1 $clears] 0] }
+        } else {
+            set options [list [list [distance_to and2 $flop_x $flop_y] and2] [list [distance_to mux2 $flop_x $flop_y] mux2] \
+                [list [expr {[distance_to nand2 $flop_x $flop_y] + 80}] nand2]]
+            set kind [lindex [lsort -real -index 0 $options] 0 1]
+            if {$kind eq "mux2"} {
+                set clear [lindex [lsort -integer -stride 2 -index 1 $clears] 0]
+                if {[dict get $clears $clear] >= 8} { set kind and2 }
+            }
         }
         if {$kind ne "mux2"} {
             set inverse ""
@@ -258,6 +311,7 @@ proc counter {name event event_gate event_loads clear_inputs} {
                 connect $cell S $clear
                 connect $cell X $next
                 dict incr clears $clear
+                dict lappend clear_sides $clear $flop_side
             }
             and2 {
                 set cell [take and2 $flop_x $flop_y]
@@ -289,8 +343,8 @@ counter drops $drop_pulse {flop {}} {{_51492_ B} {_51544_ B}} [list eco_clear_n 
 
 # Nets rerouted beside the change
 # A trial route of the changed nets alone, with every other wire held, left router violations against
-# these nets' wires at the pins that the change joins (run metal-1). They keep their pins and are
-# routed again with the changed nets.
+# these nets' wires at the pins that the change joins (run metal-1, and net13958 once the spares were
+# taken by side of the spine). They keep their pins and are routed again with the changed nets.
 set beside {
     {_00345_}
     {_00364_}
@@ -316,6 +370,7 @@ set beside {
     {net13889}
     {net13892}
     {net13951}
+    {net13958}
     {net16065}
     {net16069}
     {net9983}
@@ -332,23 +387,30 @@ foreach net $beside {
 }
 
 # Antenna diodes
-# The routed revision left these nets over the antenna ratio after the router's jumpers (run metal-1),
-# so each gets the nearest spare diode, placed by its loads.
-set diodes {
-    {net16065}
-}
+# The routed revision left these nets over the antenna ratio after the router's jumpers, so each
+# gets the nearest spare diode: a base net's by its loads (run metal-1), and eco_id_read's, about
+# 190 um from the decode to the read-back OR, by that OR (after the spares were taken by side of
+# the spine).
+set diodes [list net16065 [list eco_id_read {*}[place_of $id_or]]]
 lappend lines "# spare diodes on nets over the antenna ratio"
-foreach name $diodes {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "changes: no net $name in the base" }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [place_of [[$iterm getInst] getName]] x y
-        lappend xs $x
-        lappend ys $y
+foreach entry $diodes {
+    lassign $entry name x y
+    if {$x eq ""} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "changes: no net $name in the base" }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [place_of [[$iterm getInst] getName]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    } elseif {[lsearch -exact $lines "create_net $name"] < 0} {
+        error "changes: $name is not a new net of the list"
     }
-    set cell [take diode [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set cell [take diode $x $y]
     connect $cell A $name
 }
 

@@ -52,8 +52,13 @@ progress "$held nets held as special wiring with $held_patches patches"
 # Keep the changed nets off the tracks beside clock wires
 # A changed net beside an unchanged clock wire couples onto it and delays its sinks (review finding 82), so
 # each clock wire on Metal3 to Metal5 gets an obstruction one track to either side while the changed nets
-# are routed. Metal2 is left open, because obstructions there left shorts that the router did not clear.
-# The obstructions go before the DEF is written.
+# are routed, and four tracks on Metal4. On Metal4 a changed net's 15 um two tracks from ring_clk's leaf
+# spine in the register block added 0.27 fF to the leaf net, and with two tracks closed the same net's
+# 15.7 um three tracks away still added 0.13 fF, since the closed tracks leave nothing between. With four
+# closed the leaf net carried 0.12 fF more than in the archive, against 0.36 fF with one, and ring_clk's
+# spread 0.26 ps more, against 0.63 ps (extraction of trial routes with and without each net's wires, with
+# the spares taken by side of the spine). Metal2 is left open, because obstructions there left shorts
+# that the router did not clear. The obstructions go before the DEF is written.
 set obstructions {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [dict exists $changed $net]} continue
@@ -63,14 +68,14 @@ foreach net [$block getNets] {
             set layer [$box getTechLayer]
             set level [$layer getRoutingLevel]
             if {$level < 3 || $level > 5} continue
-            set pitch [$layer getPitch]
+            set reach [expr {[$layer getPitch] * ($level == 4 ? 4 : 1)}]
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
             if {[$layer getDirection] eq "HORIZONTAL"} {
-                set y0 [expr {$y0 - $pitch}]
-                set y1 [expr {$y1 + $pitch}]
+                set y0 [expr {$y0 - $reach}]
+                set y1 [expr {$y1 + $reach}]
             } else {
-                set x0 [expr {$x0 - $pitch}]
-                set x1 [expr {$x1 + $pitch}]
+                set x0 [expr {$x0 - $reach}]
+                set x1 [expr {$x1 + $reach}]
             }
             lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
         }
