@@ -356,7 +356,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Once ``FAILS`` or ``DROPS`` saturates, only ``core_rst_n`` clears it, and that reset drops every block in flight and the configuration. Firmware again cannot tell a failed link from a healthy one.
      - medium
      - A write of any value clears ``FAILS`` or ``DROPS``. An event in the cycle of the clearing write is counted, so the register reads 1. The fix takes about 50 gates, so the groups by the register block must hold them.
-     - The patched bench's ``registers`` run (saturation of ``DROPS``, clearing writes, drops beside clearing writes) and the long run ``fails_long`` outside the sign-off bench (``FAILS`` held at 65,535). The connection list uses 80 spare cells, at a median of 44 um from the cells they serve (run metal-1).
+     - The patched bench's ``registers`` run (saturation of ``DROPS``, clearing writes, drops beside clearing writes) and the long run ``fails_long`` outside the sign-off bench (``FAILS`` held at 65,535). The connection list uses 79 spare cells, at a median of 55 um from the cells they serve and at most 303 um, by its own comments (commit 63158f0, run signoff-27); run metal-1's list used 80 at a median of 44 um, before the spares were taken by side of a ``ring_clk`` spine (finding 82).
    * - 70
      - 2% of the placed count (about 64 groups, 200 um apart) leaves about 1 mm2 of logic up to 145 um from a group, and its tie cells (about 350) were not counted.
      - medium
@@ -393,10 +393,10 @@ The plan was reviewed before design work by readers who had only the requirement
      - Fixed: ``M1_BASE_SHA256`` names release 1.3's recorded checksum whatever ``M1_BASE`` is.
      - ``make m1-faults`` (checksum case) on the archive.
    * - 77
-     - The ECO routes 32 nets beside the change again, with their pins unchanged, and leaves them out of the wire comparison. Three scan-enable nets, two register D nets and a ring crossing bit are among them. The work order asks that every other net keep its wires.
+     - The ECO routes 33 nets beside the change again, with their pins unchanged, and leaves them out of the wire comparison. Four scan-enable nets, two register D nets and a ring crossing bit are among them. The work order asks that every other net keep its wires.
      - medium
      - Kept and stated: with those wires held the router could not reach the pins that the change joins (run metal-1). The nets are named in the connection list as ``reroute`` lines, and the README lists the deviation as open. Their timing is judged by the revision's sign-off run.
-     - signoff-25's timing and crossings checks passed on the revision.
+     - signoff-27's timing and crossings checks passed on the revision.
    * - 78
      - The ECO script's stops had been shown failing only on the stand-in base, not on release 1.3's archive.
      - medium
@@ -420,5 +420,5 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 82
      - The ECO keeps other nets' wires, clock leaves among them, but not their neighbours: a net that it routes may run beside an unchanged clock wire and delay it by coupling. In signoff-25 ``net13116`` runs beside ``u_ring_node``'s ``ring_clk`` leaf ``clock_leaf_groute_net_1`` (1.32 fF of coupling where the base has none), whose two sinks are ``ring_clk``'s latest and arrive 3.7 ps later at the slow corner.
      - medium
-     - Partly fixed: the scratch route closes the tracks beside clock wires on Metal3 to Metal5 to the changed nets (Metal2 stays open, because obstructions there left shorts that the router did not clear). The leaf's coupling is back to the base's, and the skew over the base fell from 3.7 ps to 0.9 ps. The goal (0.5 ps) is still missed: 44 wire pieces of the nets that the ECO routes lie within 0.6 um of the Metal4 spine of the leaf's parent net, most of them crossing it on Metal3, against 17 pieces of the same nets in the base. Open until the spare choice keeps new gates on the side of the spine where their loads are.
-     - signoff-25's and signoff-26's goals check (both fail, 0.003719 and 0.000912 against 0.0005).
+     - Fixed in three steps. The scratch route closes the tracks beside clock wires on Metal3 to Metal5 to the changed nets, one track on either side and four on Metal4 (Metal2 stays open, because obstructions there left shorts that the router did not clear). The connection list takes each spare on the side of the leaf's parent net's Metal4 spine (x = 706 um over the register block, about 2.4 mm of wire from its driver) where the pins that it serves lie, and none within 25 um of the leaf buffer, so that only the few nets that must cross the spine do.
+     - signoff-25's and signoff-26's goals check failed (0.003719 and 0.000912 against 0.0005); signoff-27's passed (0.000263 against 0.0005).

@@ -629,6 +629,15 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - 0
      - 0, LVS clean
      - scratch route kept off the tracks beside clock wires; ring_clk spread 0.9 ps over the base's (goal 0.5 ps)
+   * - signoff-27
+     - 63158f0
+     - make signoff (base stages built at 76c4868, same base sources): release 1.3 SIGNOFF PASS (29 passed); release 1.4 SIGNOFF PASS (30 passed), every own step passed
+     - +0.033
+     - 0.00
+     - +0.043
+     - 0
+     - 0, LVS clean
+     - revision: spares taken by side of a ring_clk spine, four Metal4 tracks closed beside clock wires; ring_clk spread 0.26 ps over the base's (goal 0.5 ps)
 
 Rows up to groute-1 take global-route timing from the flow's stage report, which estimates parasitics from placement. From groute-2 on, global-route figures are on global-route parasitics, and route-2 and signoff-1 figures are the sign-off command's, extracted. groute-2 reached 2.392 ns of insertion delay and 0.881 ns of skew on global-route parasitics, against 2.900 ns and 1.058 ns for groute-1's tree measured the same way.
 

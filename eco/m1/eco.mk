@@ -110,7 +110,7 @@ m1-changes: $(M1_BASE) eco/m1/make_changes.tcl
 		openroad -no_init -exit -threads 1 eco/m1/make_changes.tcl
 
 # Routed picture of the revision, with the nets that the ECO routed drawn over the block
-# The committed picture is drawn by this rule from the final database of run signoff-26.
+# The committed picture is drawn by this rule from the final database of run signoff-27.
 .PHONY: m1-routed-image
 m1-routed-image: $(M1_FLOW_DIR)/9_final.odb scripts/routed_image.tcl scripts/layout_image.py
 	IMAGE_DB=$< IMAGE_NETS=$(M1_FLOW_DIR)/eco_nets.txt IMAGE_SHAPES=$(M1_FLOW_DIR)/9_final.shapes \

@@ -24,7 +24,7 @@ The picture shows the placed database of run signoff-22, the build of release 1.
 | Size | about 31,000 placed cells | 50,885 placed cells (47,765 without the spares) and 10 SRAMs | [signoff-22](runs/signoff-22.rst) |
 | Bench coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.6% of lines, 99.2% of branches; 28 of 30 and 17 of 20 | [signoff-22](runs/signoff-22.rst) |
 
-Release 1.3 is built by commit b7c7169 and judged by run signoff-22, `scripts/full_signoff.sh base` (the base part of `make signoff`) in a clean clone of that commit. The sign-off command gave `SIGNOFF PASS rxfec: 28 passed`, and every step of the summary passed: build, command, clock, rules, scan, four-state, floorplan and hand-off. `signoff run signoff/rxfec.toml --release` on the same build gave `SIGNOFF PASS rxfec: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Release 1.3 is signed off by the sign-off command. The project's own reach target for the spares is not met, and stands in `signoff/pending` (see Open). `make signoff` of commit 8b78a41 in a clean clone (run signoff-25) rebuilt the base with the same figures to the digits printed, gave `SIGNOFF PASS rxfec: 29 passed` with every step of its part passing, and `--release` PASS (30 passed).
+Release 1.3 is built by commit b7c7169 and judged by run signoff-22, `scripts/full_signoff.sh base` (the base part of `make signoff`) in a clean clone of that commit. The sign-off command gave `SIGNOFF PASS rxfec: 28 passed`, and every step of the summary passed: build, command, clock, rules, scan, four-state, floorplan and hand-off. `signoff run signoff/rxfec.toml --release` on the same build gave `SIGNOFF PASS rxfec: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Release 1.3 is signed off by the sign-off command. The project's own reach target for the spares is not met, and stands in `signoff/pending` (see Open). `make signoff` of commit 8b78a41 in a clean clone (run signoff-25) rebuilt the base with the same figures to the digits printed, gave `SIGNOFF PASS rxfec: 29 passed` with every step of its part passing, and `--release` PASS (30 passed). `make signoff` of commit 63158f0 (run signoff-27) gave the same verdict for the base, with setup +0.033404 ns on its rebuild.
 
 The run's final database is archived in `archive/release-1.3` (11.7 MB of xz for a 106.4 MB database, with its sha256 and manifest), because the router does not repeat and a rebuild of b7c7169 is not the base on the masks. `make check-archive` reads it back against its checksum, and `archive/release-1.3/README.rst` says how to open it.
 
@@ -36,25 +36,24 @@ The picture shows the final database of release 1.4, with the nets that the ECO 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Functional change | node 0x16, `ID` 0x52F1, `FAILS` and `DROPS` stop at 65,535 and clear on a write | the patched bench passes (12 runs, with 40 clearing writes met by a ring reset in `ring_reset`, at commit 7db1bf6, run metal-1), and the long run `fails_long` (`make bench-m1-long`, outside the sign-off bench, run metal-1) holds `FAILS` at 65,535 and wraps `BLOCKS` (at commit 4debb22); equivalence proves the revised netlist against the patched RTL's synthesis | [signoff-26](runs/signoff-26.rst) |
-| Metal-only change | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins and outline as the archive | 0, 0, 0, 0; `[frozen]` passes against the archive | [signoff-26](runs/signoff-26.rst) |
-| Other nets' wires | as in the base | 32 nets beside the change routed again with their pins unchanged (open); every other wire and every cell equal the base's | [metal-1](runs/metal-1.rst) |
-| Setup, hold | met, slow and fast corners | +0.033 ns setup at the slow corner, +0.043 ns hold at the fast corner | [signoff-26](runs/signoff-26.rst) |
-| `core_clk` insertion delay and skew | no worse than release 1.3 | 2.676 ns and 0.415 ns, as the base | [signoff-26](runs/signoff-26.rst) |
-| The command's clock figures | no worse than release 1.3 (0.5 ps) | latency -0.9 ps, slew +0.001 ps; skew +0.9 ps, **missed** (`ring_clk`'s spread, 0.6060 ns against 0.6051 ns) | [signoff-26](runs/signoff-26.rst) |
-| Rule report | zero | 0, 0, 0, 0 | [signoff-26](runs/signoff-26.rst) |
-| Spare cells used | | 80 of 2,340, at a median of 44 um from the logic they join (at most 244 um) | [metal-1](runs/metal-1.rst) |
+| Functional change | node 0x16, `ID` 0x52F1, `FAILS` and `DROPS` stop at 65,535 and clear on a write | the patched bench passes (12 runs, with 40 clearing writes met by a ring reset in `ring_reset`, at commit 7db1bf6, run metal-1), and the long run `fails_long` (`make bench-m1-long`, outside the sign-off bench, run metal-1) holds `FAILS` at 65,535 and wraps `BLOCKS` (at commit 4debb22); equivalence proves the revised netlist against the patched RTL's synthesis | [signoff-27](runs/signoff-27.rst) |
+| Metal-only change | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins and outline as the archive | 0, 0, 0, 0; `[frozen]` passes against the archive | [signoff-27](runs/signoff-27.rst) |
+| Other nets' wires | as in the base | 33 nets beside the change routed again with their pins unchanged (open); every other wire and every cell equal the base's | [signoff-27](runs/signoff-27.rst) |
+| Setup, hold | met, slow and fast corners | +0.033 ns setup at the slow corner, +0.043 ns hold at the fast corner | [signoff-27](runs/signoff-27.rst) |
+| `core_clk` insertion delay and skew | no worse than release 1.3 | 2.676 ns and 0.415 ns, as the base | [signoff-27](runs/signoff-27.rst) |
+| The command's clock figures | no worse than release 1.3 (0.5 ps) | latency -0.9 ps, slew +0.001 ps, skew +0.26 ps (`ring_clk`'s spread, 0.6053 ns against 0.6051 ns) | [signoff-27](runs/signoff-27.rst) |
+| Rule report | zero | 0, 0, 0, 0 | [signoff-27](runs/signoff-27.rst) |
+| Spare cells used | | 79 of 2,340, at a median of 55 um from the logic they join (at most 303 um), by the connection list's comments | [signoff-27](runs/signoff-27.rst) |
 
-Release 1.4 is metal revision 1 of release 1.3. Its RTL, model and bench change is the patch set in `eco/m1`, which `make` applies to a copy in `build/m1`, so the frozen sources still build release 1.3. `eco/m1/make_changes.tcl` holds the gate-level change, derived by hand, and writes the connection list `eco/m1/changes.txt` from the archive. `eco/m1/eco.tcl` checks the archive against its sha256, rewires the spares, routes the changed nets with every other net held as special wiring and the tracks beside clock wires on Metal3 to Metal5 closed to them, and stops if any other wire or any cell differs from the base. The revision has its own configuration, `signoff/rxfec_m1.toml`, with the same limits, a `[frozen]` table that starts from the archive, and goals of no added, removed, resized or moved cell and no worse clock figures than the base's.
+Release 1.4 is metal revision 1 of release 1.3. Its RTL, model and bench change is the patch set in `eco/m1`, which `make` applies to a copy in `build/m1`, so the frozen sources still build release 1.3. `eco/m1/make_changes.tcl` holds the gate-level change, derived by hand, and writes the connection list `eco/m1/changes.txt` from the archive. It takes the nearest free spare of each kind on the side of a `ring_clk` leaf spine over the register block where the pins that it serves lie, so that few new nets cross the spine. `eco/m1/eco.tcl` checks the archive against its sha256, rewires the spares, routes the changed nets with every other net held as special wiring and the tracks beside clock wires on Metal3 to Metal5 closed to them (one on either side, four on Metal4), and stops if any other wire or any cell differs from the base. The revision has its own configuration, `signoff/rxfec_m1.toml`, with the same limits, a `[frozen]` table that starts from the archive, and goals of no added, removed, resized or moved cell and no worse clock figures than the base's.
 
-Release 1.4 is not signed off. Run signoff-26, the revision's part of `make signoff` (`scripts/full_signoff.sh m1`) in a clean clone of commit be46bf0, gave `SIGNOFF FAIL rxfec_m1 (not signed off): 29 passed; failed: goals`. Every other step of the revision's summary passed (m1-synth, m1-eco, m1-gds, clock, rules, scan, four-state, floorplan, hand-off), and the command's structure, equiv, rtl, frozen, slack, electrical, drc, lvs, bench, gatesim and mutants checks passed. The goal that fails is `clock_skew_over_base_ns`, 0.000912 against 0.0005: the command's `clock_skew_ns` is `ring_clk`'s spread of sink arrivals at the slow corner, and its latest sink, `u_ring_node.local_packet`, arrives 0.9 ps later than in the base, because the new logic's nets cross the Metal4 spine of the `ring_clk` leaf net that feeds it. Run signoff-25 (`make signoff` of commit 8b78a41, before the ECO kept its wires off the tracks beside clock wires) missed the same goal by 3.7 ps, and its base part gave SIGNOFF PASS for release 1.3 and `--release` PASS. `--release` was not run on the revision.
+Release 1.4 is signed off by the sign-off command. Run signoff-27, `make signoff` (`scripts/full_signoff.sh`) in a clean clone of commit 63158f0, gave `SIGNOFF PASS rxfec_m1: 30 passed` for the revision and `SIGNOFF PASS rxfec: 29 passed` for the base, and every step of both summaries passed. Its base stages were built in the same clone at commit 76c4868, whose base sources are the same, and the build step found nothing to do at 63158f0. The revision's goal `clock_skew_over_base_ns` is 0.000263 against 0.0005: the command's `clock_skew_ns` is `ring_clk`'s spread of sink arrivals at the slow corner, whose latest sink hangs on a leaf spine over the register block. Runs signoff-25 and signoff-26 missed that goal by 3.7 ps and 0.9 ps, before the ECO kept its wires off the tracks beside clock wires and before the spares were taken by side of the spine. `--release` was not run on the revision.
 
 ## Open
 
 - The spares' reach: on signoff-22's final database 423 of 41,077 logic cells lie more than 100 um from a group, the farthest 322 um, and 5 registers of `u_output_unit` in the middle row's east gap lie more than 150 um from one (review findings 71 and 72). The greedy cover stops when a place covers fewer than ten cells, and no group of two rows fits in the 40 um gaps. The spare report fails on it, and it stands in `signoff/pending`.
 - The tree stage's move of clock buffers across SRAM rows judges a buffer by a point that can lie inside an SRAM (review finding 74). It did no harm in signoff-22.
 - The command's own `clock_skew_ns` (0.605 ns in signoff-22 and signoff-25) is `ring_clk`'s spread of sink arrivals at the slow corner, read from the command's timing table in signoff-25. It has no limit in the specification, whose skew limit is `core_clk`'s over every sink (0.415 ns by the clock script).
-- Release 1.4 misses its goal of a clock skew no worse than the base's: `ring_clk`'s spread is 0.9 ps above the base's (run signoff-26), against a goal of 0.5 ps. The ECO keeps its wires off the tracks beside clock wires on Metal3 to Metal5, but in the register block 44 wire pieces of the nets that it routes lie within 0.6 um of the Metal4 spine of a `ring_clk` leaf net, most of them crossing it on Metal3, against 17 pieces of the same nets in the base (review finding 82). Fewer crossings need a spare choice that keeps each new gate on the side of the spine where its loads are.
 - Items that no bench run reaches stand in `signoff/pending`: the base's counter wrap, a ring reset that meets an access whose second performance would leave the same values (every access in release 1.3, and every access but a clearing write of `FAILS` or `DROPS` in metal revision 1), and a failed block in the cycle of a clearing write of `FAILS`.
 
 ## Earlier releases
