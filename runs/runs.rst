@@ -631,7 +631,7 @@ Each row is one run of the flow on the full design at 8.474 ns. Setup is at the 
      - scratch route kept off the tracks beside clock wires; ring_clk spread 0.9 ps over the base's (goal 0.5 ps)
    * - signoff-27
      - 63158f0
-     - make signoff (base stages built at 76c4868, same base sources): release 1.3 SIGNOFF PASS (29 passed); release 1.4 SIGNOFF PASS (30 passed), every own step passed
+     - make signoff (base stages built at 76c4868, same base sources): release 1.3 SIGNOFF PASS (29 passed); release 1.4 SIGNOFF PASS (30 passed), --release PASS (31 passed), every own step passed
      - +0.033
      - 0.00
      - +0.043

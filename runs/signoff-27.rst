@@ -131,7 +131,12 @@ All 11 goals passed, with ``clock_skew_over_base_ns`` at 0.000263 against 0.0005
 
 The base part rebuilt release 1.3's sources (not the archive, which the revision starts from) and gave ``SIGNOFF PASS rxfec: 29 passed``, with setup +0.033404 ns against signoff-25's +0.033078 ns: the route does not repeat across builds (review finding 67), and the other recorded figures moved by less than 0.03%.
 
+Release bars
+------------
+
+``signoff run signoff/rxfec_m1.toml --release -j 4`` on the same build, with the archive's clock figures from ``build/m1/flow/base_clocks.txt``, took 32 minutes and gave ``SIGNOFF PASS rxfec_m1: 31 passed; not applicable: rebuilt, levels, faults``, its record check matching the rows that the run above wrote. ``--release`` was not run on the base part at this commit; signoff-25 ran it on the same base sources (PASS).
+
 What stays open
 ---------------
 
-``--release`` was not run on either part at this commit when this record was written. The 33 rerouted neighbours (review finding 77) and the spares' reach (``signoff/pending``) stand as before.
+The 33 rerouted neighbours (review finding 77) and the spares' reach (``signoff/pending``) stand as before.

@@ -47,7 +47,7 @@ The picture shows the final database of release 1.4, with the nets that the ECO 
 
 Release 1.4 is metal revision 1 of release 1.3. Its RTL, model and bench change is the patch set in `eco/m1`, which `make` applies to a copy in `build/m1`, so the frozen sources still build release 1.3. `eco/m1/make_changes.tcl` holds the gate-level change, derived by hand, and writes the connection list `eco/m1/changes.txt` from the archive. It takes the nearest free spare of each kind on the side of a `ring_clk` leaf spine over the register block where the pins that it serves lie, so that few new nets cross the spine. `eco/m1/eco.tcl` checks the archive against its sha256, rewires the spares, routes the changed nets with every other net held as special wiring and the tracks beside clock wires on Metal3 to Metal5 closed to them (one on either side, four on Metal4), and stops if any other wire or any cell differs from the base. The revision has its own configuration, `signoff/rxfec_m1.toml`, with the same limits, a `[frozen]` table that starts from the archive, and goals of no added, removed, resized or moved cell and no worse clock figures than the base's.
 
-Release 1.4 is signed off by the sign-off command. Run signoff-27, `make signoff` (`scripts/full_signoff.sh`) in a clean clone of commit 63158f0, gave `SIGNOFF PASS rxfec_m1: 30 passed` for the revision and `SIGNOFF PASS rxfec: 29 passed` for the base, and every step of both summaries passed. Its base stages were built in the same clone at commit 76c4868, whose base sources are the same, and the build step found nothing to do at 63158f0. The revision's goal `clock_skew_over_base_ns` is 0.000263 against 0.0005: the command's `clock_skew_ns` is `ring_clk`'s spread of sink arrivals at the slow corner, whose latest sink hangs on a leaf spine over the register block. Runs signoff-25 and signoff-26 missed that goal by 3.7 ps and 0.9 ps, before the ECO kept its wires off the tracks beside clock wires and before the spares were taken by side of the spine. `--release` was not run on the revision.
+Release 1.4 is signed off by the sign-off command. Run signoff-27, `make signoff` (`scripts/full_signoff.sh`) in a clean clone of commit 63158f0, gave `SIGNOFF PASS rxfec_m1: 30 passed` for the revision and `SIGNOFF PASS rxfec: 29 passed` for the base, and every step of both summaries passed. Its base stages were built in the same clone at commit 76c4868, whose base sources are the same, and the build step found nothing to do at 63158f0. The revision's goal `clock_skew_over_base_ns` is 0.000263 against 0.0005: the command's `clock_skew_ns` is `ring_clk`'s spread of sink arrivals at the slow corner, whose latest sink hangs on a leaf spine over the register block. Runs signoff-25 and signoff-26 missed that goal by 3.7 ps and 0.9 ps, before the ECO kept its wires off the tracks beside clock wires and before the spares were taken by side of the spine. `signoff run signoff/rxfec_m1.toml --release` on the same build, with the archive's clock figures, gave `SIGNOFF PASS rxfec_m1: 31 passed; not applicable: rebuilt, levels, faults`.
 
 ## Open
 
